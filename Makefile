@@ -8,8 +8,10 @@ THREADS ?= 8
 export THREADS
 
 include tb/tb.mk
+include tb/xsim.mk
 include model/model.mk
 include flow/flow.mk
+-include scripts/scan.mk scripts/checks.mk
 
 .PHONY: help ci signoff-function signoff-early check-floorplan check-floorplan-fault flow-fault
 
@@ -37,6 +39,8 @@ check-floorplan: build/tbuf_bank/4_place.odb build/tbuf_resolve/4_place.odb
 	python3 scripts/check_floorplan.py --level tbuf_resolve --odb build/tbuf_resolve/4_place.odb
 
 ci: signoff-function
+	$(MAKE) xsim
+	$(MAKE) xsim-fault
 	$(MAKE) place LEVEL=tbuf_bank
 	$(MAKE) place LEVEL=tbuf_resolve
 	$(MAKE) synth LEVEL=tbuf

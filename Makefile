@@ -11,15 +11,17 @@ include tb/tb.mk
 include tb/xsim.mk
 include model/model.mk
 include flow/flow.mk
--include scripts/scan.mk scripts/checks.mk
+include scripts/scan.mk scripts/checks.mk scripts/flat.mk
 
-.PHONY: help ci signoff-function signoff-early check-floorplan check-floorplan-fault flow-fault
+.PHONY: help ci signoff signoff-build signoff-run signoff-checks signoff-function signoff-early check-floorplan \
+	check-floorplan-fault flow-fault
 
 help:
 	@echo "make sim             run every bench run on RTL"
 	@echo "make model           run the Murphi models"
 	@echo "make place LEVEL=L   synthesis to placement of one level"
 	@echo "make ci              the checks that CI runs"
+	@echo "make signoff         every level to GDS, sign-off and the project's own checks (hours)"
 
 # sign-off of function at every level
 signoff-function:
@@ -68,3 +70,37 @@ flow-fault: build/tbuf_bank/3_pdn.odb
 	  openroad -exit -no_init -threads $(THREADS) flow/place.tcl > place.log 2>&1; \
 	  status=$$?; tail -n 3 place.log; test $$status -ne 0 && grep -q "FLW-0001" place.log
 	@echo "flow-fault: the planted fault stopped the placement stage"
+
+# Every level from its RTL to GDS, partitions first, with their views for the top
+signoff-build:
+	$(MAKE) gds LEVEL=tbuf_bank
+	$(MAKE) abstract LEVEL=tbuf_bank
+	$(MAKE) gds LEVEL=tbuf_resolve
+	$(MAKE) abstract LEVEL=tbuf_resolve
+	$(MAKE) gds LEVEL=tbuf
+
+# Sign-off of every level, each run to its end even when an earlier one fails
+signoff-run: signoff-build
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) > build/signoff_$$level.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff_$$level.log; \
+	done; exit $$status
+
+# The project's own checks on the finished levels
+signoff-checks: signoff-build
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) check-final LEVEL=$$level || status=1; \
+	  $(MAKE) scan-sim LEVEL=$$level || status=1; \
+	done; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) xsim || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-build || exit 1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status

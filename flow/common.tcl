@@ -86,10 +86,12 @@ proc read_physical {} {
 }
 
 # Load both corners for timing
+# A session that must see one corner alone names it in TIMING_CORNERS.
 proc read_timing_views {} {
     global corners macro_libs
-    define_corners {*}$corners
-    foreach corner $corners {
+    set loaded [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : $corners}]
+    define_corners {*}$loaded
+    foreach corner $loaded {
         foreach lib [concat [corner_libs $corner] $macro_libs [block_libs $corner]] {
             read_liberty -corner $corner $lib
         }
@@ -188,8 +190,13 @@ proc check_macros {} {
 
 # Write the stage reports
 proc report_stage {stage} {
-    global report_dir setup_corner hold_corner level
+    global report_dir level corners
     set block [ord::get_db_block]
+
+    # Report the corners that the session loaded
+    set loaded [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : $corners}]
+    set setup_corner [expr {$::setup_corner in $loaded ? $::setup_corner : [lindex $loaded 0]}]
+    set hold_corner [expr {$::hold_corner in $loaded ? $::hold_corner : [lindex $loaded 0]}]
 
     # Count cells by Vt, without taps and macros
     set counts [dict create L 0 R 0 SL 0]
@@ -202,6 +209,9 @@ proc report_stage {stage} {
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
             continue
         }
         if {[string match TAPCELL* [$master getName]]} {
@@ -235,9 +245,10 @@ proc report_stage {stage} {
     puts $summary [format "macro area       %.1f um2" $macro_area]
     puts $summary [format "core area        %.1f um2" $core_area]
     puts $summary [format "utilization      %.1f%%" $utilization]
-    puts $summary [format "setup wns        %.1f ps (%s)" [expr {1e12 * [sta::worst_slack_cmd max]}] $setup_corner]
+    puts $summary [format "setup wns        %.1f ps (%s)" [expr {1e12 * [sta::worst_slack_cmd max]}] [join $loaded ", "]]
     puts $summary [format "setup tns        %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-    puts $summary [format "hold wns         %.1f ps (%s, ideal clocks)" [expr {1e12 * [sta::worst_slack_cmd min]}] $hold_corner]
+    set clocks [expr {[info exists ::clock_tree_built] ? "propagated clocks" : "ideal clocks"}]
+    puts $summary [format "hold wns         %.1f ps (%s, %s)" [expr {1e12 * [sta::worst_slack_cmd min]}] [join $loaded ", "] $clocks]
     close $summary
     puts [exec cat $report_dir/${stage}_summary.txt]
     if {100.0 * [dict get $counts SL] / $cells > $::slvt_limit_pct} {

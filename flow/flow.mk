@@ -11,13 +11,17 @@ export FLOW_HOME
 FLOW_ENV := LEVEL=$(LEVEL) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 FLOW_COMMON := flow/common.tcl flow/$(LEVEL)/config.tcl
+FLOW_LATE := flow/clock.tcl flow/$(LEVEL)/cts_route.tcl
 
-.PHONY: synth floorplan pdn place abstract clean-flow
+.PHONY: synth floorplan pdn place cts route gds abstract clean-flow
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 abstract: $(FLOW_DIR)/$(LEVEL).lef $(FLOW_DIR)/$(LEVEL)_FF.lib $(FLOW_DIR)/$(LEVEL)_TT.lib
 
 # Run a stage, keep its log and stop on a failure
@@ -43,6 +47,33 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
 
+# The top builds its H-tree with the slow corner alone and repairs in a session of its own
+ifeq ($(LEVEL),tbuf)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/cts_repair.tcl flow/cts_top_repair.tcl \
+		flow/cts_shift.tcl flow/$(LEVEL)/htree.tcl $(FLOW_LATE) $(SDC_FILE) flow/sdc/$(LEVEL).shift.sdc $(FLOW_COMMON)
+	$(call run_stage,5_cts,TIMING_CORNERS=SS $(OPENROAD) flow/cts.tcl)
+	$(call run_stage,5_cts_setup,TIMING_CORNERS=SS REPAIR_STEPS=setup $(OPENROAD) flow/cts_top_repair.tcl)
+	$(call run_stage,5_cts_hold,TIMING_CORNERS=FF REPAIR_STEPS=hold $(OPENROAD) flow/cts_top_repair.tcl)
+	$(call run_stage,5_cts_shift,TIMING_CORNERS=FF $(OPENROAD) flow/cts_shift.tcl)
+else
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(FLOW_LATE) \
+		$(SDC_FILE) flow/sdc/$(LEVEL).shift.sdc $(FLOW_COMMON)
+	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,5_cts_shift,$(OPENROAD) flow/cts_shift.tcl)
+endif
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,6_route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+
+# Stream the routed layout with the cells' own GDS
+# The technology file is made in the DEF's folder, because KLayout finds its LEFs from there.
+GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(if $(filter tbuf,$(LEVEL)),build/tbuf_bank/final.gds build/tbuf_resolve/final.gds)
+	$(call run_stage,8_gds,flow/gds.sh $(LEVEL) $(FLOW_DIR) "$(GDS_CELLS) $(filter %.gds,$(filter-out $@,$^))")
+
 # The top reads the views of its partitions, each remade by its own make when out of date
 ifeq ($(LEVEL),tbuf)
 BLOCK_VIEWS := $(foreach block,tbuf_bank tbuf_resolve,build/$(block)/$(block)_TT.lib)
@@ -52,8 +83,8 @@ $(BLOCK_VIEWS): flow-block-views
 .PHONY: flow-block-views
 endif
 
-# Views of a placed partition, one session a corner
-$(FLOW_DIR)/$(LEVEL).lef: $(FLOW_DIR)/4_place.odb flow/abstract.tcl $(SDC_FILE) $(FLOW_COMMON)
+# Views of a routed partition, one session a corner
+$(FLOW_DIR)/$(LEVEL).lef: $(FLOW_DIR)/final.odb flow/abstract.tcl $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,5_abstract_SS,CORNER=SS $(OPENROAD) flow/abstract.tcl)
 
 $(FLOW_DIR)/$(LEVEL)_FF.lib: $(FLOW_DIR)/$(LEVEL).lef

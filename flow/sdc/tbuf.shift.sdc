@@ -34,10 +34,17 @@ set_timing_derate -late 1.05 -net_delay
 
 # Partitions
 # The partitions enter as extracted timing models, which are held to the 10% derate of a
-# typical-only view, so every partition instance gets 10% at every corner.
-set partitions [get_cells {u_bank0 u_bank1 u_bank2 u_bank3 u_resolve}]
-set_timing_derate -early 0.90 -cell_delay $partitions
-set_timing_derate -late 1.10 -cell_delay $partitions
+# typical-only view, so every partition instance gets 10% at every corner. Flat timing reads the
+# partitions' netlists instead, and there only the slot SRAMs have a typical view alone.
+if {[llength [get_lib_cells -quiet */tbuf_bank]] > 0} {
+    set partitions [get_cells {u_bank0 u_bank1 u_bank2 u_bank3 u_resolve}]
+    set_timing_derate -early 0.90 -cell_delay $partitions
+    set_timing_derate -late 1.10 -cell_delay $partitions
+} else {
+    set slot_ram [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -early 0.90 -cell_delay $slot_ram
+    set_timing_derate -late 1.10 -cell_delay $slot_ram
+}
 
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -10,7 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without the driver, because the model would count it into
+# every arc.
+if {![info exists ::env(TBUF_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation

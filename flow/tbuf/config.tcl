@@ -8,7 +8,8 @@ set abc_period_ps 1000
 
 # Routing layers, with M8 and M9 kept for power
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock trees route on M6 and M7, above the partitions.
+set clock_layers M6-M7
 
 # Floorplan
 # Logic of the top fills the strip along the south edge and the channel between the bank rows.
@@ -18,13 +19,13 @@ set core_margin 0.54
 set macro_row_halo 1.08
 set row_min_width 14.0
 set block_gap 4.32
-set strip_min_height 8.64
+set strip_min_height 21.6
 # The divider's output is the AXI clock, so it stays out of the scan chains.
 set scan_exclude {u_clkgen.u_divider}
 
 # Power grid
 set m5_strap_pitch 5.4
-set m8_strap_pitch 5.4
+set m8_strap_pitch 10.8
 set m9_strap_pitch 10.8
 
 # Placement

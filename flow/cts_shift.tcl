@@ -1,0 +1,40 @@
+# Hold repair in scan shift
+
+source flow/common.tcl
+source flow/$level/config.tcl
+source flow/clock.tcl
+source flow/$level/cts_route.tcl
+set_thread_count $thread_count
+
+# Load the tree with the shift constraints
+# In shift the AXI registers take clk through the test mux rather than the divider, so their
+# clock arrives earlier than in the functional mode and the chain links between domains need
+# their own hold repair.
+read_db $build_dir/5_cts.odb
+read_timing_views
+set_dont_use_cells
+set ::clock_tree_built 1
+read_constraints flow/sdc/$level.shift.sdc
+set_parasitics
+set_propagated_clock [all_clocks]
+
+# Hold the scan enable on the scan flops alone
+# With scan_en held at 1 on the port, the constant reaches the test enable of every clock gate, and
+# the timer then passes no rising edge through the gate, which leaves the gated registers untimed.
+unset_case_analysis [get_ports scan_en]
+set scan_enables {}
+foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend scan_enables $pin
+    }
+}
+set_case_analysis 1 $scan_enables
+estimate_parasitics -placement
+
+# Repair hold at the fast corner
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_shift_check.rpt
+global_connect
+write_db $build_dir/5_cts.odb
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/cts_shift_hold.rpt

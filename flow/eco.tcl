@@ -1,0 +1,126 @@
+# Hold repair on the routed layout
+
+source flow/common.tcl
+source flow/$level/config.tcl
+source flow/clock.tcl
+source flow/$level/cts_route.tcl
+set sdc_file $::env(SDC_FILE)
+set_thread_count $thread_count
+
+# Load the routed database with its extracted parasitics
+read_db $build_dir/6_route.odb
+read_timing_views
+set_dont_use_cells
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_parasitics
+set_propagated_clock [all_clocks]
+read_spef $build_dir/6_route.spef
+
+# Repair hold where the extracted wires leave a miss
+# The routed estimate reads a few picoseconds better than extraction on short input paths, so the
+# last misses are repaired here with the margin of the earlier stages.
+set before [sta::worst_slack_cmd min]
+puts [format "ECO: hold WNS %.1f ps before repair" [expr {1e12 * $before}]]
+set nets_before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+set placed_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+        lappend placed_before $inst
+    }
+}
+remove_fillers
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+set_case_analysis 0 [get_ports scan_en]
+
+# Place the new cells and reroute the nets that they touch
+set block [ord::get_db_block]
+set changed {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+        lappend changed $net
+    }
+}
+puts "ECO: [llength $changed] nets changed"
+
+# Route again the signal nets that detailed routing left with a violation
+if {[file exists $report_dir/route_drc.rpt]} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $report_dir/route_drc.rpt]] {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net == "NULL"} {
+            set net [$block findNet $name]
+        }
+        if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [lsearch -exact $changed $net] < 0} {
+            lappend changed $net
+            puts "ECO: routing [$net getName] again"
+        }
+    }
+}
+if {[llength $changed] > 0} {
+    # Lock the cells that were placed before, so that only the new buffers move
+    foreach inst $placed_before {
+        $inst setPlacementStatus LOCKED
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $placed_before {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $changed {
+        if {[$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+
+    # Route in detail, routing again any net whose pin lost its access point
+    # The router can stop with DRT-1231 on a pin beside a new buffer, and routes it once its wires are gone.
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -db_process_node 7 \
+            -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+            error $message
+        }
+        set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+        if {$iterm == "NULL"} {
+            set iterm [$block findITerm $pin_name]
+        }
+        if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
+            error $message
+        }
+        puts "ECO: routing [[$iterm getNet] getName] again for $pin_name"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+} else {
+    filler_placement $fill_cells
+    global_connect
+}
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $report_dir/eco_drc.rpt]]]
+}
+puts "ECO: detailed route left $violations violations"
+
+# Write the final views
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+if {$violations > 0} {
+    utl::warn FLW 71 "the hold repair left $violations routing violations, see $report_dir/eco_drc.rpt"
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage final

@@ -1,0 +1,13 @@
+# Clock tree and routing settings
+
+# H-tree buffers
+set htree_root_buffer BUFx16f_ASAP7_75t_L
+set htree_tap_buffer BUFx12_ASAP7_75t_L
+set htree_divider_buffer BUFx12_ASAP7_75t_L
+set htree_balance_ps 4.0
+set clock_insertion_ps 320
+set htree_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set htree_tap_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set htree_delay_step_ps 20.0
+set htree_divider_masters {u_clkgen.u_divider DFFHQNx2_ASAP7_75t_L u_clkgen.u_axi_mux.u_mux AO22x2_ASAP7_75t_L}
+set htree_cts_options {}

@@ -1,0 +1,233 @@
+# H-tree of the top level
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Add a placed clock buffer
+proc htree_buffer {name master x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Move loads onto a new net driven by a buffer
+proc htree_net {name driver loads} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Move the AXI clock divider and its mux beside the clock root, in LVT
+# Placed with the AXI registers at the west end, they sat at the end of 150 um of trunk, and the
+# slow edges there gave the AXI registers 810 ps of insertion against 714.
+lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set divider_inst [$block findInst u_clkgen.u_divider]
+set divider_cells [list $divider_inst [[[[$divider_inst findITerm D] getNet] getFirstOutput] getInst] \
+    [$block findInst u_clkgen.u_axi_mux.u_mux] [$block findInst u_clkgen.u_axi_mux.u_select_inv]]
+foreach inst $divider_cells offset {-3.0 -5.0 -3.0 -5.0} row {3 3 5 5} {
+    $inst setLocation [expr {$pin_x + [ord::microns_to_dbu $offset]}] \
+        [ord::microns_to_dbu [expr {$core_y + 0.27 * $row}]]
+}
+foreach {name master} $htree_divider_masters {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Sort the loads of the clock net by tap
+# The divider and the test input of the AXI clock mux take the early branch, and every other
+# register or clock gate of the top takes the logic tap of its third of the strip, since one tap
+# in the middle left the registers at the ends of the 323 um strip 120 ps behind those near it.
+set core [$block getCoreArea]
+set third [expr {[$core dx] / 3}]
+set taps [dict create west {} east {} resolve {} divider {} logic_west {} logic {} logic_east {}]
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    switch -glob -- $name {
+        u_bank0 - u_bank2 { dict lappend taps west $iterm }
+        u_bank1 - u_bank3 { dict lappend taps east $iterm }
+        u_resolve { dict lappend taps resolve $iterm }
+        u_clkgen.u_divider - u_clkgen.u_axi_mux.u_mux { dict lappend taps divider $iterm }
+        default {
+            lassign [$iterm getAvgXY] found x y
+            if {$x < [$core xMin] + $third} {
+                dict lappend taps logic_west $iterm
+            } elseif {$x > [$core xMax] - $third} {
+                dict lappend taps logic_east $iterm
+            } else {
+                dict lappend taps logic $iterm
+            }
+        }
+    }
+}
+foreach tap {west east resolve divider logic_west logic logic_east} count {2 2 1 2 1 1 1} {
+    if {[llength [dict get $taps $tap]] < $count} {
+        utl::error FLW 80 "the clock net has [llength [dict get $taps $tap]] loads for the $tap tap"
+    }
+}
+
+# Find the channel between the bank rows and the clk pin
+set north_bank [[$block findInst u_bank0] getBBox]
+set south_bank [[$block findInst u_bank2] getBBox]
+set channel_y [ord::dbu_to_microns [expr {([$south_bank yMax] + [$north_bank yMin]) / 2}]]
+set pin_x [ord::dbu_to_microns $pin_x]
+
+# Place the root at the clk pin and a bar end between each pair of bank taps
+# The trunk runs north from the root over resolve to the channel, and the bar runs west and east
+# along the channel to the two bar ends.
+set root [htree_buffer htree_root $htree_root_buffer $pin_x [expr {$core_y + 0.54}]]
+set west_x [lindex [pin_location [lindex [dict get $taps west] 0]] 0]
+set east_x [lindex [pin_location [lindex [dict get $taps east] 0]] 0]
+set west [htree_buffer htree_west $htree_tap_buffer $west_x [expr {$channel_y - 0.27}]]
+set east [htree_buffer htree_east $htree_tap_buffer $east_x [expr {$channel_y - 0.27}]]
+
+# Place the resolve, logic and divider taps in the strip
+lassign [pin_location [lindex [dict get $taps resolve] 0]] resolve_x resolve_y
+set resolve [htree_buffer htree_resolve $htree_tap_buffer $resolve_x [expr {$resolve_y - 1.08}]]
+set logic [htree_buffer htree_logic $htree_tap_buffer [expr {$pin_x + 4.0}] [expr {$core_y + 1.62}]]
+set logic_x0 [ord::dbu_to_microns [expr {[$core xMin] + $third / 2}]]
+set logic_x1 [ord::dbu_to_microns [expr {[$core xMax] - $third / 2}]]
+set logic_west [htree_buffer htree_logic_west $htree_tap_buffer $logic_x0 [expr {$core_y + 1.62}]]
+set logic_east [htree_buffer htree_logic_east $htree_tap_buffer $logic_x1 [expr {$core_y + 1.62}]]
+lassign [pin_location [lindex [dict get $taps divider] 0]] divider_x divider_y
+set divider [htree_buffer htree_divider $htree_divider_buffer $divider_x $divider_y]
+
+# Wire the trunk and the taps
+set trunk [htree_net htree_trunk $root [list [$west findITerm A] [$east findITerm A] \
+    [$resolve findITerm A] [$logic findITerm A] [$logic_west findITerm A] [$logic_east findITerm A] \
+    [$divider findITerm A]]]
+[$root findITerm A] connect $clock_net
+htree_net htree_tap_west $west [dict get $taps west]
+htree_net htree_tap_east $east [dict get $taps east]
+htree_net htree_tap_resolve $resolve [dict get $taps resolve]
+htree_net htree_tap_logic $logic [dict get $taps logic]
+htree_net htree_tap_logic_west $logic_west [dict get $taps logic_west]
+htree_net htree_tap_logic_east $logic_east [dict get $taps logic_east]
+htree_net htree_tap_divider $divider [dict get $taps divider]
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the taps
+# A tap that arrives early gets a delay buffer ahead of it, sized to the gap, and the tap buffers are
+# then sized until every tap lies within a few picoseconds of the latest one.
+set tap_pins [dict create \
+    west [dict get $taps west] east [dict get $taps east] \
+    resolve [dict get $taps resolve] logic [list [$logic findITerm Y]] \
+    logic_west [list [$logic_west findITerm Y]] logic_east [list [$logic_east findITerm Y]]]
+proc tap_arrivals {tap_pins} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    dict for {tap iterms} $tap_pins {
+        set values [lmap iterm $iterms {late_arrival [sta_pin $iterm]}]
+        dict set arrivals $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $arrivals
+}
+
+# Give an instance the master that brings its tap closest to a target
+# The master is swapped in the database, because insert_buffer stops with EST-0104 after replace_cell.
+proc size_for_tap {inst masters tap_pins tap target} {
+    set best ""
+    foreach name $masters {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        set error [expr {abs([dict get [tap_arrivals $tap_pins] $tap] - $target)}]
+        if {$best == "" || $error < [lindex $best 1]} {
+            set best [list $name $error]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+}
+
+# Add delay buffers ahead of the early taps, against the latest tap as built
+set delays [dict create]
+set latest [tcl::mathfunc::max {*}[dict values [tap_arrivals $tap_pins]]]
+for {set round 0} {$round < 4} {incr round} {
+    set arrivals [tap_arrivals $tap_pins]
+    puts "H-tree delay round $round: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
+    set changed 0
+    dict for {tap arrival} $arrivals {
+        if {$latest - $arrival <= $htree_delay_step_ps} {
+            continue
+        }
+        set buffer [$block findInst htree_$tap]
+        lassign [pin_location [$buffer findITerm A]] x y
+        set name htree_delay_${tap}_$round
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [sta_pin [$buffer findITerm A]]] \
+            -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name $name
+        dict lappend delays $tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+# Size the delay and tap buffers of each early tap
+for {set round 0} {$round < 2} {incr round} {
+    set arrivals [tap_arrivals $tap_pins]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "H-tree sizing round $round: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
+    dict for {tap arrival} $arrivals {
+        if {$latest - $arrival <= $htree_balance_ps} {
+            continue
+        }
+        if {[dict exists $delays $tap]} {
+            size_for_tap [lindex [dict get $delays $tap] end] $htree_delay_buffers $tap_pins $tap $latest
+        }
+        size_for_tap [$block findInst htree_$tap] $htree_tap_buffers $tap_pins $tap $latest
+    }
+}
+set arrivals [tap_arrivals $tap_pins]
+puts "H-tree balanced: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
+detailed_placement
+
+# Build the trees below the logic tap and behind the AXI clock mux
+# Gated nets are listed too, because the tree builder leaves out any net of the list's fanout that
+# is not named.
+set tree_nets [list htree_tap_logic htree_tap_logic_west htree_tap_logic_east \
+    [[[[$block findInst u_clkgen.u_axi_mux.u_mux] findITerm Y] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] \
+    -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load \
+    {*}$htree_cts_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Bring the top's registers to the insertion delay of the partitions
+# The logic tap's registers take the tap's arrival plus the partitions' own insertion, and the
+# divider branch is padded until the AXI registers land on the same arrival.
+set tap_arrival [dict get [tap_arrivals $tap_pins] west]
+set insertion [expr {$tap_arrival + $clock_insertion_ps}]
+foreach tap {logic_west logic logic_east} {
+    pad_clock_net htree_tap_$tap "" $insertion htree_${tap}_pad
+}
+pad_clock_net htree_tap_divider clk_axi $insertion htree_divider_pad
+detailed_placement
+estimate_parasitics -placement
+
+# Report the taps
+set report [open $report_dir/htree.rpt w]
+dict for {tap arrival} [tap_arrivals $tap_pins] {
+    puts $report [format "tap %-8s %7.1f ps" $tap $arrival]
+}
+puts $report [format "clk registers     %7.1f ps" [mean_register_arrival clk]]
+puts $report [format "clk_axi registers %7.1f ps" [mean_register_arrival clk_axi]]
+close $report
+puts [exec cat $report_dir/htree.rpt]

@@ -175,12 +175,12 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def run_dump(level, odb, threads):
+def run_dump(level, odb, threads, tcl=DUMP_TCL):
     # Dump settings and database through openroad
     with tempfile.TemporaryDirectory(prefix="check_floorplan_") as scratch:
         script = Path(scratch) / "dump.tcl"
         dump = Path(scratch) / "dump.txt"
-        script.write_text(DUMP_TCL)
+        script.write_text(tcl)
         environment = dict(os.environ, LEVEL=level, BUILD_DIR=scratch, FLOORPLAN_ODB=str(odb),
                            FLOORPLAN_DUMP=str(dump))
         if "FLOW_HOME" not in environment:

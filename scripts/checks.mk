@@ -1,0 +1,25 @@
+# Final layout checks
+
+FINAL_ODB ?= build/$(LEVEL)/final.odb
+
+.PHONY: check-final check-final-fault
+
+# targets of a finished level that sign-off does not measure
+check-final: $(FINAL_ODB)
+	python3 scripts/check_final.py --level $(LEVEL) --odb $(FINAL_ODB) --threads $(THREADS)
+
+# the final check must fail on a bank that was placed with too much hold repair
+check-final-fault: build/tbuf_bank/3_pdn.odb
+	rm -rf build/check_final_fault && mkdir -p build/check_final_fault/build/tbuf_bank
+	cp -r flow scripts signoff build/check_final_fault/
+	cp build/tbuf_bank/3_pdn.odb build/check_final_fault/build/tbuf_bank/
+	patch -d build/check_final_fault -p1 < tests/faults/check_final_hold_share.patch
+	@echo "check-final-fault: placing the bank with the planted fault"
+	cd build/check_final_fault && LEVEL=tbuf_bank THREADS=$(THREADS) SDC_FILE=flow/sdc/tbuf_bank.func.sdc \
+	  TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/place.tcl > place.log 2>&1 || \
+	  { tail -n 20 place.log; echo "check-final-fault: the placement stage failed, see build/check_final_fault/place.log"; exit 1; }
+	grep "RSZ-0032" build/check_final_fault/place.log || { echo "check-final-fault: the placement stage inserted no hold buffers"; exit 1; }
+	cd build/check_final_fault && python3 scripts/check_final.py --level tbuf_bank --odb build/tbuf_bank/4_place.odb \
+	  --threads $(THREADS) > check.log; \
+	  status=$$?; cat check.log; test $$status -eq 1 && grep -q "hold buffers take .* at or above the 10% limit" check.log
+	@echo "check-final-fault: the planted fault was caught"

@@ -1,0 +1,47 @@
+# Flat timing of the whole chip
+
+FLAT_DIR ?= build/flat_timing
+FLAT_THREADS ?= $(THREADS)
+FLAT_TOP_V ?= build/tbuf/final.v
+FLAT_BANK_V ?= build/tbuf_bank/final.v
+FLAT_RESOLVE_V ?= build/tbuf_resolve/final.v
+FLAT_TOP_SPEF ?= build/tbuf/final.spef
+FLAT_BANK_SPEF ?= build/tbuf_bank/final.spef
+FLAT_RESOLVE_SPEF ?= build/tbuf_resolve/final.spef
+FLAT_INPUTS = $(FLAT_TOP_V) $(FLAT_BANK_V) $(FLAT_RESOLVE_V) $(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF) $(FLAT_RESOLVE_SPEF)
+FLAT_CHECK = python3 scripts/flat_timing.py --threads $(FLAT_THREADS) --top-netlist $(FLAT_TOP_V) \
+  --bank-netlist $(FLAT_BANK_V) --resolve-netlist $(FLAT_RESOLVE_V) --top-spef $(FLAT_TOP_SPEF) \
+  --bank-spef $(FLAT_BANK_SPEF)
+
+# The planted fault scales up the wire capacitance of the resolve's line_valid inputs, which every
+# bank's output buffer then drives.
+FLAT_FAULT_DIR := $(FLAT_DIR)/fault
+FLAT_FAULT_NETS ?= line_valid[0] line_valid[1] line_valid[2] line_valid[3]
+FLAT_FAULT_SCALE ?= 1000
+
+.PHONY: flat-timing flat-timing-fault
+
+# time every level flat in both modes at both corners
+flat-timing: $(FLAT_INPUTS)
+	$(FLAT_CHECK) --resolve-spef $(FLAT_RESOLVE_SPEF) --out $(FLAT_DIR)
+
+# the flat timing must fail on a resolve whose line_valid inputs carry far too much wire
+flat-timing-fault: $(FLAT_INPUTS)
+	rm -rf $(FLAT_FAULT_DIR) && mkdir -p $(FLAT_FAULT_DIR)
+	awk -v nets='$(FLAT_FAULT_NETS)' -v scale=$(FLAT_FAULT_SCALE) ' \
+	  BEGIN { split(nets, names, " "); for (i in names) wanted[names[i]] = 1 } \
+	  /^\*D_NET/ { scaled = 0 } \
+	  /^\*(D_NET|CONN|CAP|RES|END)/ { section = $$1 } \
+	  section == "*CONN" && $$1 == "*P" && ($$2 in wanted) { scaled = 1; count++ } \
+	  section == "*CAP" && scaled && NF >= 3 { $$NF = $$NF * scale } \
+	  { print } \
+	  END { print count + 0 > "/dev/stderr" }' \
+	  $(FLAT_RESOLVE_SPEF) > $(FLAT_FAULT_DIR)/tbuf_resolve.spef 2> $(FLAT_FAULT_DIR)/scaled_nets.txt
+	test "$$(cat $(FLAT_FAULT_DIR)/scaled_nets.txt)" -eq $(words $(FLAT_FAULT_NETS))
+	@echo "flat-timing-fault: timing func at SS with $(words $(FLAT_FAULT_NETS)) nets scaled $(FLAT_FAULT_SCALE) times"
+	$(FLAT_CHECK) --resolve-spef $(FLAT_FAULT_DIR)/tbuf_resolve.spef --mode func --corner SS --pending /dev/null \
+	  --out $(FLAT_FAULT_DIR)/run > $(FLAT_FAULT_DIR)/flat_timing.log 2>&1; \
+	  status=$$?; grep "^flat_timing" $(FLAT_FAULT_DIR)/flat_timing.log | tail -n 8; test $$status -eq 1 && \
+	  awk '$$2 == "u_bank0/line_valid" && $$NF < 0 { found = 1 } END { exit !found }' \
+	    $(FLAT_FAULT_DIR)/run/func_SS/budget.txt
+	@echo "flat-timing-fault: the planted fault was caught"

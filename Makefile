@@ -28,7 +28,7 @@ signoff-function:
 	for level in tbuf_bank tbuf_resolve; do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) || exit 1; \
 	done
-	signoff run signoff/tbuf.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/tbuf.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # constraints and taps on the placed or synthesized database
 signoff-early: build/tbuf_bank/4_place.odb build/tbuf_resolve/4_place.odb build/tbuf/1_synth.v
@@ -83,7 +83,7 @@ signoff-build:
 signoff-run: signoff-build
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) > build/signoff_$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --record > build/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff_$$level.log; \
 	done; exit $$status
 

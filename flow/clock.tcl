@@ -12,6 +12,7 @@ set clock_insertion_ps 0
 set setup_margin_ps 10
 set hold_margin_ps 5
 set hold_buffer_pct 25
+set eco_hold_margin_ps $hold_margin_ps
 
 # Timing pin of a database pin
 proc sta_pin {iterm} {
@@ -260,3 +261,4 @@ foreach tag {L R SL} {
 }
 set route_adjustment 0.25
 set route_layer_adjustments {}
+set route_options {}

@@ -19,23 +19,52 @@ read_spef $build_dir/6_route.spef
 
 # Repair hold where the extracted wires leave a miss
 # The routed estimate reads a few picoseconds better than extraction on short input paths, so the
-# last misses are repaired here with the margin of the earlier stages.
+# last misses are repaired here, by default with the margin of the earlier stages.
 set before [sta::worst_slack_cmd min]
 puts [format "ECO: hold WNS %.1f ps before repair" [expr {1e12 * $before}]]
 set nets_before [dict create]
 foreach net [[ord::get_db_block] getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
 }
-set placed_before {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] == "PLACED"} {
+        set was_placed([$inst getName]) 1
+    }
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_pct
+set_case_analysis 0 [get_ports scan_en]
+
+# Clear the fill around each new buffer
+# Only nearby fill is removed, because remove_fillers followed by filler_placement took over half an
+# hour on the bank, most of it in creating the fill instances again.
+set block [ord::get_db_block]
+set margin [ord::microns_to_dbu 2.0]
+set cleared 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] != "PLACED" || [info exists was_placed([$inst getName])]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+            continue
+        }
+        set fill [$other getBBox]
+        if {[$fill xMax] > [$box xMin] - $margin && [$fill xMin] < [$box xMax] + $margin
+            && [$fill yMax] > [$box yMin] - $margin && [$fill yMin] < [$box yMax] + $margin} {
+            odb::dbInst_destroy $other
+            incr cleared
+        }
+    }
+}
+puts "ECO: $cleared fill cells cleared"
+set placed_before {}
+foreach inst [$block getInsts] {
+    if {[info exists was_placed([$inst getName])]} {
         lappend placed_before $inst
     }
 }
-remove_fillers
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
-set_case_analysis 0 [get_ports scan_en]
 
 # Place the new cells and reroute the nets that they touch
 set block [ord::get_db_block]
@@ -66,18 +95,20 @@ if {[llength $changed] > 0} {
     foreach inst $placed_before {
         $inst setPlacementStatus LOCKED
     }
+    # The cells are unlocked only after the incremental route, which would otherwise take each of
+    # them for a moved cell and route every net again.
     global_route -start_incremental
     detailed_placement
-    foreach inst $placed_before {
-        $inst setPlacementStatus PLACED
-    }
     foreach net $changed {
         if {[$net getWire] != "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
-    filler_placement $fill_cells
+    foreach inst $placed_before {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement -prefix ECOFILL_ $fill_cells
     global_connect
 
     # Route in detail, routing again any net whose pin lost its access point
@@ -104,7 +135,6 @@ if {[llength $changed] > 0} {
         odb::dbWire_destroy [[$iterm getNet] getWire]
     }
 } else {
-    filler_placement $fill_cells
     global_connect
 }
 set violations 0

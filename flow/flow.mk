@@ -62,11 +62,14 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/cts_repair.tcl 
 	$(call run_stage,5_cts_shift,$(OPENROAD) flow/cts_shift.tcl)
 endif
 
+# The top repairs only hold after the tree, at the fast corner alone, for the same reason
+REPAIR_CORNERS := $(if $(filter tbuf,$(LEVEL)),TIMING_CORNERS=FF)
+
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
-	$(call run_stage,6_route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,6_route,$(REPAIR_CORNERS) $(OPENROAD) flow/route.tcl)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
-	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_eco,$(REPAIR_CORNERS) $(OPENROAD) flow/eco.tcl)
 
 # Stream the routed layout with the cells' own GDS
 # The technology file is made in the DEF's folder, because KLayout finds its LEFs from there.

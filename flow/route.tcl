@@ -21,7 +21,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose \
+    {*}$route_options
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
@@ -31,7 +32,10 @@ report_stage grt_before_repair
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+set loaded [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : $corners}]
+if {$setup_corner in $loaded} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

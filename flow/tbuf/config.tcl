@@ -31,5 +31,5 @@ set m9_strap_pitch 10.8
 # Placement
 # The top stitches only its own two chains, because the partitions bring theirs to scan_in[9:0].
 set scan_chains {10 11}
-set place_density 0.60
+set place_density 0.50
 set scan_band_height 5.4

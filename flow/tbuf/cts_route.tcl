@@ -11,3 +11,9 @@ set htree_tap_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L B
 set htree_delay_step_ps 20.0
 set htree_divider_masters {u_clkgen.u_divider DFFHQNx2_ASAP7_75t_L u_clkgen.u_axi_mux.u_mux AO22x2_ASAP7_75t_L}
 set htree_cts_options {}
+
+# Routing
+# The fragment pins and the ingress crowd the strip under bank 2, so global routing may end with a
+# few overflows there and leaves them to the detailed router.
+set route_adjustment 0.15
+set route_options {-allow_congestion}

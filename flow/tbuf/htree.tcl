@@ -119,9 +119,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Balance the taps
-# A tap that arrives early gets a delay buffer ahead of it, sized to the gap, and the tap buffers are
-# then sized until every tap lies within a few picoseconds of the latest one.
+# Taps and their pins
 set tap_pins [dict create \
     west [dict get $taps west] east [dict get $taps east] \
     resolve [dict get $taps resolve] logic [list [$logic findITerm Y]] \
@@ -135,6 +133,32 @@ proc tap_arrivals {tap_pins} {
     }
     return $arrivals
 }
+
+# Build the trees below the logic tap and behind the AXI clock mux
+# Gated nets are listed too, because the tree builder leaves out any net of the list's fanout that
+# is not named.
+set tree_nets [list htree_tap_logic htree_tap_logic_west htree_tap_logic_east \
+    [[[[$block findInst u_clkgen.u_axi_mux.u_mux] findITerm Y] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] \
+    -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load \
+    {*}$htree_cts_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Pad the logic trees to the insertion delay of the partitions
+# Each logic tree takes its tap's arrival plus the partitions' own insertion, measured once the tree
+# hangs on the tap, so that balancing the taps afterwards moves its registers with the tap.
+foreach tap {logic_west logic logic_east} {
+    set tap_arrival [dict get [tap_arrivals $tap_pins] $tap]
+    pad_clock_net htree_tap_$tap "" [expr {$tap_arrival + $clock_insertion_ps}] htree_${tap}_pad
+}
+detailed_placement
 
 # Give an instance the master that brings its tap closest to a target
 # The master is swapped in the database, because insert_buffer stops with EST-0104 after replace_cell.
@@ -150,8 +174,13 @@ proc size_for_tap {inst masters tap_pins tap target} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 }
 
-# Add delay buffers ahead of the early taps, against the latest tap as built
+# Balance the taps
+# A tap that arrives early gets a delay buffer ahead of it, sized to the gap, and the tap buffers are
+# then sized until every tap lies within a few picoseconds of the latest one. The logic taps are
+# balanced with their trees and pads below them, since those set the load that the tap drives.
 set delays [dict create]
+
+# Add delay buffers ahead of the early taps, against the latest tap as built
 set latest [tcl::mathfunc::max {*}[dict values [tap_arrivals $tap_pins]]]
 for {set round 0} {$round < 4} {incr round} {
     set arrivals [tap_arrivals $tap_pins]
@@ -193,32 +222,8 @@ set arrivals [tap_arrivals $tap_pins]
 puts "H-tree balanced: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
 detailed_placement
 
-# Build the trees below the logic tap and behind the AXI clock mux
-# Gated nets are listed too, because the tree builder leaves out any net of the list's fanout that
-# is not named.
-set tree_nets [list htree_tap_logic htree_tap_logic_west htree_tap_logic_east \
-    [[[[$block findInst u_clkgen.u_axi_mux.u_mux] findITerm Y] getNet] getName]]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
-clock_tree_synthesis -clk_nets [join $tree_nets] \
-    -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load \
-    {*}$htree_cts_options
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Bring the top's registers to the insertion delay of the partitions
-# The logic tap's registers take the tap's arrival plus the partitions' own insertion, and the
-# divider branch is padded until the AXI registers land on the same arrival.
-set tap_arrival [dict get [tap_arrivals $tap_pins] west]
-set insertion [expr {$tap_arrival + $clock_insertion_ps}]
-foreach tap {logic_west logic logic_east} {
-    pad_clock_net htree_tap_$tap "" $insertion htree_${tap}_pad
-}
-pad_clock_net htree_tap_divider clk_axi $insertion htree_divider_pad
+# Pad the divider branch until the AXI registers land on the core registers
+pad_clock_net htree_tap_divider clk_axi [mean_register_arrival clk] htree_divider_pad
 detailed_placement
 estimate_parasitics -placement
 

@@ -598,10 +598,13 @@ outline follows from them.
        2,678 um\ :sup:`2`, at 49.9% of a 5,371 um\ :sup:`2` core. It is
        wire-bound by its 800 line inputs.
    * - ``tbuf``
-     - about 323 x 154 um
+     - 323.3 x 165.8 um
      - Width 137.0 + 4.3 + 39.0 + 4.3 + 137.0 = 321.7 um plus the core
        margins. Height 142.6 um for the bank rows and the channel, and
-       about 11 um for the south strip and the margins.
+       21.6 um for the south strip, plus the margins. A strip of 13 um
+       overflowed the top's trial global route by 1,463 on the horizontal
+       layers (run r04), because the fragment link crosses the strip from the
+       west half to the east banks.
 
 Plain channels are at most 12 um wide, and the channels between the
 partitions are 4.3 um. Partitions route on M1 to M5, the top on M1 to M7,
@@ -736,9 +739,18 @@ The H-tree is scripted on M6 and M7. A trunk runs north from the ``clk`` pin
 to the centre of the inter-row channel, over the resolve column. The H bar
 runs west and east in the channel, and each bar end drives the taps of the
 two banks in its column. The resolve tap and the tap of the top's logic are
-delay-matched branches of the same tree. Each partition builds its own tree
-to one common insertion delay from its tap, set by the slowest partition, so
-that the skew between partitions is only OCV and residue.
+delay-matched branches of the same tree. The top's logic has three taps,
+one for each third of the strip, because a single tap in the middle left the
+registers at the ends of the strip 120 ps behind those near it. Each
+partition builds its own tree to one common insertion delay from its tap, set
+by the slowest partition, so that the skew between partitions is only OCV and
+residue. The top's logic trees are padded to the same insertion from their
+taps.
+
+The script (``flow/tbuf/htree.tcl``) places the buffers, moves the loads onto
+the tap nets, balances the taps with delay buffers and sizing, builds the
+trees below the logic taps and the AXI clock mux, and pads them. The tree
+nets of the top route on M6 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -769,7 +781,10 @@ that the skew between partitions is only OCV and residue.
      - about 550 ps
      - 714 ps
 
-The divider is clocked from an early branch of the top's tree. Its
+The divider is clocked from an early branch of the top's tree. The divider
+flop and the clock mux are placed beside the clock root and mapped to LVT
+(``DFFHQNx2`` and ``AO22x2``), because at the west end of the strip their slow
+edges gave the AXI registers 810 ps of insertion at SS. Its
 clock-to-output (about 94 ps), the mux (about 45 ps) and the AXI registers'
 own tree (about 85 ps) add 224 ps, so the branch is taken at about
 550 - 224 = 326 ps and the AXI registers land near the common 550 ps (R8).
@@ -785,7 +800,9 @@ Power
 =====
 
 Each partition has M1 and M2 rails and M4 and M5 straps, with its supply pins
-on M5. The top has an M8 and M9 mesh with via stacks through M6 and M7 to the
+on M5. The top has an M8 and M9 mesh (M8 at a 10.8 um pitch, so that the
+via stacks leave M6 and M7 free for the top's wires over the partitions)
+with via stacks through M6 and M7 to the
 partitions' M5 straps and to its own rails. The supplies are fed at
 flip-chip bumps on a regular grid, one rail's bumps about 40 um apart, which
 is about 7 x 5 bumps a rail on the die, and closer over the SRAM rows. The

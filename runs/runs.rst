@@ -4,7 +4,10 @@ Run table
 
 Each run is recorded in its own file of this folder under its name. Slack
 is at the slow corner (SS) with 5% OCV and 33 ps setup uncertainty; hold is
-at the fast corner (FF). Before the clock tree both use ideal clocks.
+at the fast corner (FF). Before the clock tree both use ideal clocks; from
+r05 on the figures are sign-off's, on extracted parasitics, worst over both
+modes. runs/signoff.csv holds every figure of the sign-off runs, written by
+``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +57,30 @@ at the fast corner (FF). Before the clock tree both use ideal clocks.
      - 1,463 (trial global route)
      - not run
      - 2,182 um2 cells, core 50,285 um2
+   * - r05
+     - tbuf_resolve
+     - sign-off
+     - +7.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,897 um2 cells, core 5,371 um2
+   * - r05
+     - tbuf_bank
+     - sign-off
+     - +11.8
+     - 0
+     - +3.7
+     - 0
+     - 1 routing short, 0 deck
+     - 2,492 um2 cells, core 9,248 um2
+   * - r06
+     - tbuf
+     - sign-off
+     - -106.0
+     - -708.2
+     - -0.4 (func), -16.2 (shift)
+     - 0
+     - 0 routing, 386 deck (M6.W.2)
+     - 2,689 um2 cells, core 53,069 um2

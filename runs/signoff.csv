@@ -1,4 +1,35 @@
 name,figure,value
+tbuf,bench_fragments_per_cycle,8
+tbuf,bench_holdoff_cycles,260
+tbuf,bench_resolve_cycles,256
+tbuf,cell_area_um2,2689.31
+tbuf,core_area_um2,53069.3
+tbuf,die_area_um2,53596.3
+tbuf,excepted_endpoints,24
+tbuf,exceptions,8
+tbuf,hold_slack_ns,-0.016226
+tbuf,max_delays_ns,11.111
+tbuf,period_ns,1.111
+tbuf,power_mw,9.95023
+tbuf,setup_slack_ns,-0.106018
+tbuf,synth_cells,10275
+tbuf,timed_endpoints,16772
+tbuf,wire_length_um,285037
+tbuf_bank,bench_fragments_per_cycle,8
+tbuf_bank,bench_holdoff_cycles,260
+tbuf_bank,bench_resolve_cycles,256
+tbuf_bank,cell_area_um2,2491.65
+tbuf_bank,core_area_um2,9247.86
+tbuf_bank,die_area_um2,9469.3
+tbuf_bank,excepted_endpoints,0
+tbuf_bank,exceptions,2
+tbuf_bank,hold_slack_ns,0.003696
+tbuf_bank,period_ns,1.111
+tbuf_bank,power_mw,83.6431
+tbuf_bank,setup_slack_ns,0.011766
+tbuf_bank,synth_cells,14315
+tbuf_bank,timed_endpoints,12964
+tbuf_bank,wire_length_um,140099
 tbuf_resolve,bench_fragments_per_cycle,8
 tbuf_resolve,bench_holdoff_cycles,260
 tbuf_resolve,bench_resolve_cycles,256

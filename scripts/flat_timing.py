@@ -20,7 +20,8 @@ CORE_CLOCK = "clk"
 SETUP_CORNER = "SS"
 HOLD_CORNER = "FF"
 RECORD_FIELDS = {"partition": 2, "annotation": 2, "unannotated": 2, "clock": 4, "reference": 3, "wns": 2,
-                 "tns": 2, "untimed": 1, "latency": 4, "ports": 3, "group": (3, 5), "done": 0}
+                 "tns": 2, "untimed": 1, "latency": 4, "ports": 3, "group": (3, 5), "tree": 5, "tap": 2,
+                 "done": 0}
 
 # Cells with a layout view only, which the netlist keeps and no Liberty file describes
 PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
@@ -28,6 +29,12 @@ PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 
 class Unreadable(Exception):
     pass
+
+
+# Clock tree limits of the plan
+CLOCK_INSERTION_PS = {"clk": 595.0, "clk_axi": 714.0}
+CLOCK_SKEW_PS = 100.0
+TAP_SPREAD_PS = 20.0
 
 
 def read_pending(path):
@@ -313,6 +320,42 @@ def evaluate(session, arguments, budgets, dev_levels):
     if missing:
         problems.append(f"no registers on {CORE_CLOCK} were found in {', '.join(missing)}")
         return result
+    # Judge the clock trees in the functional mode, where the divider runs
+    trees = {name: (int(count), number(mean, "tree"), number(low, "tree"), number(high, "tree"))
+             for name, count, mean, low, high in records.get("tree", [])}
+    taps = dict(records.get("tap", []))
+    result["trees"] = trees
+    result["taps"] = taps
+    if session.mode == "func":
+        base = f"flat_timing.{session.mode}.{session.corner}.clock"
+        for clock, limit in CLOCK_INSERTION_PS.items():
+            if clock not in trees:
+                problems.append(f"no register on {clock} was measured")
+                return result
+            count, mean, low, high = trees[clock]
+            key = f"{base}.insertion.{clock}"
+            if high > limit:
+                result["failed"][key] = f"{clock} reaches its latest register at {high:.1f} ps, limit {limit:.0f} ps"
+            else:
+                result["passed"].add(key)
+            key = f"{base}.skew.{clock}"
+            if high - low > CLOCK_SKEW_PS:
+                result["failed"][key] = (f"{clock} arrives between {low:.1f} and {high:.1f} ps, "
+                                         f"a skew of {high - low:.1f} ps, limit {CLOCK_SKEW_PS:.0f} ps")
+            else:
+                result["passed"].add(key)
+        missing = [tap for tap, value in taps.items() if value == "missing"]
+        if missing or not taps:
+            problems.append(f"H-tree taps not found: {', '.join(missing) or 'none recorded'}")
+            return result
+        values = [number(value, "tap") for value in taps.values()]
+        key = f"{base}.taps"
+        if max(values) - min(values) > TAP_SPREAD_PS:
+            result["failed"][key] = (f"the taps spread over {max(values) - min(values):.1f} ps, "
+                                     f"limit {TAP_SPREAD_PS:.0f} ps")
+        else:
+            result["passed"].add(key)
+
     untimed = [int(count) for count, in records.get("untimed", [])]
     if len(untimed) != 1:
         problems.append("check_setup gave no count")
@@ -453,6 +496,25 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
         lines.append(f"  {session.name:9} {means}")
         for clock, pin, place in result.get("references", []):
             lines.append(f"  {'':9} port delays of {clock} count from {pin} ({place})")
+    lines.append("")
+
+    # Clock trees
+    lines.append("Clock trees, late arrival at the registers and at the H-tree taps (ps)")
+    for result in results:
+        if "trees" not in result or result["session"].mode != "func":
+            continue
+        session = result["session"]
+        for clock, (count, mean, low, high) in sorted(result["trees"].items()):
+            lines.append(f"  {session.name:9} {clock:8} {count:6} registers  mean {mean:7.1f}  min {low:7.1f}  "
+                         f"max {high:7.1f}  skew {high - low:6.1f}")
+        if "clk" in result["trees"] and "clk_axi" in result["trees"]:
+            lines.append(f"  {'':9} clk_axi mean less clk mean: "
+                         f"{result['trees']['clk_axi'][1] - result['trees']['clk'][1]:.1f}")
+        taps = {tap: value for tap, value in result["taps"].items() if value != "missing"}
+        if taps:
+            values = [float(value) for value in taps.values()]
+            lines.append(f"  {'':9} taps " + ", ".join(f"{tap} {float(value):.1f}" for tap, value in taps.items()))
+            lines.append(f"  {'':9} tap spread {max(values) - min(values):.1f}")
     lines.append("")
 
     # Groups
@@ -605,7 +667,7 @@ def main():
         print(f"flat_timing FAIL: {', '.join(failed + stale)}")
         return 1
     if open_items:
-        print(f"flat_timing PASS with open items: {', '.join(open_items)}")
+        print(f"flat_timing OPEN: {', '.join(open_items)}")
         return 0
     print("flat_timing PASS" + (" (development run)" if dev_levels else ""))
     return 0

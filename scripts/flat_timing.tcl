@@ -212,6 +212,42 @@ foreach name [lsort [array names register_count]] {
         [format %.3f [expr {$late_sum($name) / $count}]]
 }
 
+# Measure each clock's tree at the registers and at the H-tree taps
+# Skew is the spread of the late arrivals at one corner, so OCV is left out of it.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set values {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set cell [get_name [[$pin instance] cell]]
+        if {[string match ICG* $cell] || ![string match *_ASAP7_75t_* $cell]} {
+            continue
+        }
+        # The divider is clocked early on purpose, so that the AXI registers land on the core's arrival.
+        if {[get_full_name [$pin instance]] eq "u_clkgen.u_divider"} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        if {abs($late) < 1e20} {
+            lappend values $late
+        }
+    }
+    if {[llength $values] > 0} {
+        record tree $name [llength $values] [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] \
+            [format %.3f [tcl::mathfunc::min {*}$values]] [format %.3f [tcl::mathfunc::max {*}$values]]
+    }
+}
+# A partition's clk pin is hierarchical and carries no arrival, so its tap is the bar-end buffer
+# output that drives it.
+foreach tap {htree_west/Y htree_east/Y htree_resolve/Y htree_logic_west/Y htree_logic/Y htree_logic_east/Y} {
+    set pin [get_pins -quiet $tap]
+    set late [expr {[llength $pin] == 1 ? [get_property $pin arrival_max_rise] : 1e30}]
+    if {abs($late) < 1e20} {
+        record tap $tap [format %.3f $late]
+    } else {
+        record tap $tap missing
+    }
+}
+
 # Collect the partition ports
 # A port's own timing is read on the leaf pins inside the partition: the driver of an output, the
 # loads of an input. Clock ports are left out.

@@ -17,9 +17,11 @@ database through scan, clock tree, routing and GDS and run through
 `signoff`, and flat timing, the scan shift simulation and the final layout
 checks have run on the results. Nothing is signed off at the top, and only
 `tbuf_resolve` gives SIGNOFF PASS. The figures come from the runs named
-beside them, made from the scripts of commit e1c1958 except where run r05
-says that a partition database came from an earlier revision of a late
-stage; every miss is listed in signoff/pending with its figure.
+beside them. The layouts and the sign-off runs come from the scripts of
+commit e1c1958, except where run r05 says that a partition database came from
+an earlier revision of a late stage; the flat timing figures, with the clock
+tree report, come from commit 9820bfc. Every miss is listed in
+signoff/pending with its figure.
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|

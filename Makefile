@@ -13,7 +13,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/scan.mk scripts/checks.mk scripts/flat.mk
 
-.PHONY: help ci signoff signoff-build signoff-run signoff-checks signoff-function signoff-early check-floorplan \
+.PHONY: help ci signoff partition-tbuf_bank partition-tbuf_resolve signoff-build signoff-run signoff-checks signoff-function signoff-early check-floorplan \
 	check-floorplan-fault flow-fault
 
 help:
@@ -71,13 +71,14 @@ flow-fault: build/tbuf_bank/3_pdn.odb
 	  status=$$?; tail -n 3 place.log; test $$status -ne 0 && grep -q "FLW-0001" place.log
 	@echo "flow-fault: the planted fault stopped the placement stage"
 
-# Every level from its RTL to GDS, partitions first, with their views for the top
+# Every level from its RTL to GDS, the two partitions side by side with their views for the top
 signoff-build:
-	$(MAKE) gds LEVEL=tbuf_bank
-	$(MAKE) abstract LEVEL=tbuf_bank
-	$(MAKE) gds LEVEL=tbuf_resolve
-	$(MAKE) abstract LEVEL=tbuf_resolve
+	$(MAKE) -j 2 partition-tbuf_bank partition-tbuf_resolve
 	$(MAKE) gds LEVEL=tbuf
+
+partition-tbuf_bank partition-tbuf_resolve: partition-%:
+	$(MAKE) gds LEVEL=$*
+	$(MAKE) abstract LEVEL=$*
 
 # Sign-off of every level, each run to its end even when an earlier one fails
 signoff-run: signoff-build

@@ -121,6 +121,34 @@ proc set_parasitics {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Test ports that the functional constraints hold by case analysis
+# Repair skips the nets that case analysis holds, so these are released while slew, capacitance and
+# fanout are repaired, and held low again afterwards as the functional constraints have them.
+proc test_ports {} {
+    return [get_ports -quiet {scan_en test_mode}]
+}
+
+proc release_test_ports {} {
+    foreach port [test_ports] {
+        unset_case_analysis $port
+    }
+}
+
+proc hold_test_ports {} {
+    foreach port [test_ports] {
+        set_case_analysis 0 $port
+    }
+}
+
+# Run a level's own step at a named point of a stage, if its settings define one
+# A level defines proc hook_NAME in its config.tcl (placement) or cts_route.tcl (later stages).
+proc run_hook {name} {
+    if {[llength [info procs ::hook_$name]] > 0} {
+        puts "Hook: $name"
+        ::hook_$name
+    }
+}
+
 # Read the SDC and stop on any warning it raises
 # A warning while reading means that a name matched nothing, which would leave a constraint out silently.
 proc read_constraints {sdc} {

@@ -35,6 +35,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_pct
 set_case_analysis 0 [get_ports scan_en]
 
+run_hook eco_repair
+
 # Clear the fill around each new buffer
 # Only nearby fill is removed, because remove_fillers followed by filler_placement took over half an
 # hour on the bank, most of it in creating the fill instances again.

@@ -2,14 +2,21 @@
 
 LEVEL ?= tbuf_bank
 THREADS ?= 8
+
+# Each level runs at a thread count of its own, since a stage repeats exactly only at one count.
+# The two partitions are built side by side on fifteen cores, and the top alone after them.
+LEVEL_THREADS_tbuf_bank := 10
+LEVEL_THREADS_tbuf_resolve := 5
+LEVEL_THREADS_tbuf := 14
+FLOW_THREADS := $(or $(LEVEL_THREADS_$(LEVEL)),$(THREADS))
 FLOW_DIR := build/$(LEVEL)
 LOG_DIR := $(FLOW_DIR)/logs
 SDC_FILE ?= flow/sdc/$(LEVEL).func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-FLOW_ENV := LEVEL=$(LEVEL) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+FLOW_ENV := LEVEL=$(LEVEL) THREADS=$(FLOW_THREADS) SDC_FILE=$(SDC_FILE) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_COMMON := flow/common.tcl flow/$(LEVEL)/config.tcl
 FLOW_LATE := flow/clock.tcl flow/$(LEVEL)/cts_route.tcl
 

@@ -19,13 +19,12 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
 # Repair slew, capacitance and fanout
-# Repair skips nets held by case analysis, so scan_en is released while its fanout of every scan
-# flop is buffered, and then held low again as the functional constraints have it.
+# The test ports are released while their fanout (scan_en reaches every scan flop) is buffered.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $place_buffer
-unset_case_analysis [get_ports scan_en]
+release_test_ports
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+hold_test_ports
 
 # Legalize
 detailed_placement
@@ -34,6 +33,7 @@ estimate_parasitics -placement
 # Repair setup at the slow corner
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
+run_hook place
 check_placement -verbose -report_file_name $report_dir/place_check.rpt
 
 # Connect new cells to the supplies and check the grid

@@ -26,6 +26,13 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/route
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
+# Repair slew, capacitance and fanout on the routed estimate
+# The tree moves clock gates and the clock mux away from the logic that drives their enables and select,
+# which the earlier repairs did not see; the margin leaves room for extraction.
+release_test_ports
+repair_design -slew_margin 10 -cap_margin 10
+hold_test_ports
+
 # Repair hold and setup on the routed estimate
 # Hold reads about 15 ps worse with routed wires than after the tree. The changed nets are routed
 # again incrementally, scan data inputs included as in the tree stage.
@@ -36,6 +43,7 @@ set loaded [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) :
 if {$setup_corner in $loaded} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 }
+run_hook route_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

@@ -48,7 +48,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan_
 		flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.cfg $(FLOW_COMMON)
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/$(LEVEL)/pdn.tcl) $(FLOW_COMMON)
 	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE) $(FLOW_COMMON)
@@ -57,11 +57,13 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.t
 # The top builds its H-tree with the slow corner alone and repairs in a session of its own
 ifeq ($(LEVEL),tbuf)
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/cts_repair.tcl flow/cts_top_repair.tcl \
-		flow/cts_shift.tcl flow/$(LEVEL)/htree.tcl $(FLOW_LATE) $(SDC_FILE) flow/sdc/$(LEVEL).shift.sdc $(FLOW_COMMON)
+		flow/cts_shift.tcl flow/$(LEVEL)/htree.tcl flow/$(LEVEL)/grt_setup.tcl $(FLOW_LATE) $(SDC_FILE) \
+		flow/sdc/$(LEVEL).shift.sdc $(FLOW_COMMON)
 	$(call run_stage,5_cts,TIMING_CORNERS=SS $(OPENROAD) flow/cts.tcl)
 	$(call run_stage,5_cts_setup,TIMING_CORNERS=SS REPAIR_STEPS=setup $(OPENROAD) flow/cts_top_repair.tcl)
 	$(call run_stage,5_cts_hold,TIMING_CORNERS=FF REPAIR_STEPS=hold $(OPENROAD) flow/cts_top_repair.tcl)
 	$(call run_stage,5_cts_shift,TIMING_CORNERS=FF $(OPENROAD) flow/cts_shift.tcl)
+	$(call run_stage,5_cts_grt_setup,TIMING_CORNERS=SS $(OPENROAD) flow/$(LEVEL)/grt_setup.tcl)
 else
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl $(FLOW_LATE) \
 		$(SDC_FILE) flow/sdc/$(LEVEL).shift.sdc $(FLOW_COMMON)

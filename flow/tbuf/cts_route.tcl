@@ -12,6 +12,15 @@ set htree_delay_step_ps 20.0
 set htree_divider_masters {u_clkgen.u_divider DFFHQNx2_ASAP7_75t_L u_clkgen.u_axi_mux.u_mux AO22x2_ASAP7_75t_L}
 set htree_cts_options {}
 
+# Leaf balance below the logic taps: a leaf more than a step ahead of the tap's 90th percentile of
+# leaf arrivals takes a copy of its driver (or the leaf buffer behind a clock gate), for a few rounds.
+set htree_leaf_step_ps 12.0
+set htree_leaf_percentile 0.9
+set htree_leaf_rounds 5
+set htree_leaf_buffer BUFx8_ASAP7_75t_L
+set htree_leaf_slew_ps 65.0
+set htree_leaf_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Routing
 # The fragment pins and the ingress crowd the strip under bank 2, so global routing may end with a
 # few overflows there and leaves them to the detailed router.

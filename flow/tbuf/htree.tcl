@@ -151,6 +151,135 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the leaves below each logic tap
+# The tree builder does not balance the gated branches against the free ones: their registers came up
+# to 90 ps apart at the slow corner (run r06), which cost hold buffers and port-register skew. Each
+# leaf net whose registers arrive early takes a copy of its driver ahead of them, round by round,
+# until it lies within a step of the tap's late leaves.
+proc tap_leaves {net_name} {
+    set nets [list [[ord::get_db_block] findNet $net_name]]
+    set leaves {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set registers {}
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm getIoType] != "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] == "CLK"} {
+                lappend registers $iterm
+            } elseif {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] == "OUTPUT" && [$output getNet] != "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+        if {[llength $registers] > 0} {
+            lappend leaves $registers
+        }
+    }
+    return $leaves
+}
+
+proc leaf_arrival {registers} {
+    set values [lmap iterm $registers {late_arrival [sta_pin $iterm]}]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc balance_leaves {net_name} {
+    set leaves [tap_leaves $net_name]
+    for {set round 0} {$round < $::htree_leaf_rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [lmap registers $leaves {leaf_arrival $registers}]
+        set sorted [lsort -real $arrivals]
+        # The target is set once, from the tree as built, so that it does not climb with the leaves.
+        if {$round == 0} {
+            set target [lindex $sorted [expr {int($::htree_leaf_percentile * ([llength $sorted] - 1))}]]
+        }
+        set changed 0
+        foreach registers $leaves arrival $arrivals {
+            if {$target - $arrival <= $::htree_leaf_step_ps} {
+                continue
+            }
+            set driver [[[lindex $registers 0] getNet] getFirstOutput]
+            set master [[$driver getInst] getMaster]
+            set cell [expr {[string match BUF* [$master getName]] ? [$master getName] : $::htree_leaf_buffer}]
+            lassign [pin_location $driver] x y
+            set name htree_leaf_$::htree_leaf_count
+            incr ::htree_leaf_count
+            insert_buffer -buffer_cell $cell -load_pins [lmap iterm $registers {sta_pin $iterm}] \
+                -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name $name
+            incr changed
+        }
+        puts [format "Leaf balance %s round %d: %d leaves, %.1f to %.1f ps, target %.1f ps, %d delayed" \
+            $net_name $round [llength $leaves] [lindex $sorted 0] [lindex $sorted end] $target $changed]
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+# Strengthen the leaf drivers whose registers see a slow clock edge
+# Long leaves behind the clock gates left 25 ingress registers at 79 ps of clock slew at the typical
+# corner against 60 (run r06); the slow corner's slew, about 1.2 times the typical, is held here.
+proc leaf_slew {registers} {
+    return [tcl::mathfunc::max {*}[lmap iterm $registers {get_property [sta_pin $iterm] slew_max_rise}]]
+}
+
+# Split a leaf in its west and east halves, each behind a leaf buffer at its centre
+proc split_leaf {registers} {
+    set sorted [lsort -real -index 1 [lmap iterm $registers {list $iterm [lindex [pin_location $iterm] 0]}]]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set iterms [lmap pair $group {lindex $pair 0}]
+        set xs [lmap iterm $iterms {lindex [pin_location $iterm] 0}]
+        set ys [lmap iterm $iterms {lindex [pin_location $iterm] 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set name htree_split_$::htree_leaf_count
+        incr ::htree_leaf_count
+        insert_buffer -buffer_cell $::htree_leaf_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+            -location [list $x $y] -buffer_name $name -net_name $name
+    }
+}
+
+set htree_leaf_count 0
+proc strengthen_leaves {net_name} {
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach registers [tap_leaves $net_name] {
+            set slew [leaf_slew $registers]
+            if {$slew <= $::htree_leaf_slew_ps} {
+                continue
+            }
+            set inst [[[[lindex $registers 0] getNet] getFirstOutput] getInst]
+            set index [lsearch -exact $::htree_leaf_drivers [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $::htree_leaf_drivers] - 1} {
+                puts [format "Leaf slew: %s drives %.1f ps, its registers are split in two" [$inst getName] $slew]
+                split_leaf $registers
+                incr changed
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $::htree_leaf_drivers [expr {$index + 1}]]]
+            incr changed
+        }
+        puts "Leaf slew $net_name round $round: $changed drivers strengthened"
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+
+foreach tap {logic_west logic logic_east} {
+    strengthen_leaves htree_tap_$tap
+    balance_leaves htree_tap_$tap
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Pad the logic trees to the insertion delay of the partitions
 # Each logic tree takes its tap's arrival plus the partitions' own insertion, measured once the tree
 # hangs on the tap, so that balancing the taps afterwards moves its registers with the tap.

@@ -11,9 +11,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $m9_strap_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Wider cut pitches keep the V6 and V8 arrays at the deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the M5 supply pins of the partitions by via stacks from the M8 straps above
 define_pdn_grid -name partitions -macro -cells $hard_blocks -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 8

@@ -748,9 +748,16 @@ residue. The top's logic trees are padded to the same insertion from their
 taps.
 
 The script (``flow/tbuf/htree.tcl``) places the buffers, moves the loads onto
-the tap nets, balances the taps with delay buffers and sizing, builds the
-trees below the logic taps and the AXI clock mux, and pads them. The tree
-nets of the top route on M6 and M7.
+the tap nets, builds the trees below the logic taps and the AXI clock mux,
+and pads them. The tree builder does not balance the trees behind the clock
+gates against the free ones, so the script then balances the leaves of each
+logic tap. A leaf whose registers arrive more than 12 ps ahead of the tap's
+90th percentile gets a copy of its driver ahead of its registers, and a leaf
+with more than 65 ps of clock slew at SS gets a stronger driver or is split
+in two. Finally the taps are balanced with delay buffers and sizing, each by
+its arrival plus the insertion below it, which for a partition is the
+insertion of its routed database. The tree nets of the top route on M6 and
+M7.
 
 .. list-table::
    :header-rows: 1

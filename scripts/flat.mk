@@ -2,6 +2,7 @@
 
 FLAT_DIR ?= build/flat_timing
 FLAT_THREADS ?= $(THREADS)
+FLAT_MODES ?= func shift capture
 FLAT_TOP_V ?= build/tbuf/final.v
 FLAT_BANK_V ?= build/tbuf_bank/final.v
 FLAT_RESOLVE_V ?= build/tbuf_resolve/final.v
@@ -10,8 +11,7 @@ FLAT_BANK_SPEF ?= build/tbuf_bank/final.spef
 FLAT_RESOLVE_SPEF ?= build/tbuf_resolve/final.spef
 FLAT_INPUTS = $(FLAT_TOP_V) $(FLAT_BANK_V) $(FLAT_RESOLVE_V) $(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF) $(FLAT_RESOLVE_SPEF)
 FLAT_CHECK = python3 scripts/flat_timing.py --threads $(FLAT_THREADS) --top-netlist $(FLAT_TOP_V) \
-  --bank-netlist $(FLAT_BANK_V) --resolve-netlist $(FLAT_RESOLVE_V) --top-spef $(FLAT_TOP_SPEF) \
-  --bank-spef $(FLAT_BANK_SPEF)
+  --bank-netlist $(FLAT_BANK_V) --resolve-netlist $(FLAT_RESOLVE_V) --bank-spef $(FLAT_BANK_SPEF)
 
 # The planted fault scales up the wire capacitance of the resolve's line_valid inputs, which every
 # bank's output buffer then drives.
@@ -19,11 +19,18 @@ FLAT_FAULT_DIR := $(FLAT_DIR)/fault
 FLAT_FAULT_NETS ?= line_valid[0] line_valid[1] line_valid[2] line_valid[3]
 FLAT_FAULT_SCALE ?= 1000
 
-.PHONY: flat-timing flat-timing-fault
+# The capture fault scales up the last wire resistance before the clock mux's bypass input, so that
+# in test mode clk_axi reaches the AXI registers far behind clk.
+FLAT_CAPTURE_FAULT_DIR := $(FLAT_DIR)/capture_fault
+FLAT_CAPTURE_FAULT_PIN ?= u_clkgen.u_axi_mux.u_mux:B1
+FLAT_CAPTURE_FAULT_SCALE ?= 100000
 
-# time every level flat in both modes at both corners
+.PHONY: flat-timing flat-timing-fault flat-timing-capture-fault
+
+# time every level flat in every mode at both corners
 flat-timing: $(FLAT_INPUTS)
-	$(FLAT_CHECK) --resolve-spef $(FLAT_RESOLVE_SPEF) --out $(FLAT_DIR)
+	$(FLAT_CHECK) --top-spef $(FLAT_TOP_SPEF) --resolve-spef $(FLAT_RESOLVE_SPEF) --mode $(FLAT_MODES) \
+	  --out $(FLAT_DIR)
 
 # the flat timing must fail on a resolve whose line_valid inputs carry far too much wire
 flat-timing-fault: $(FLAT_INPUTS)
@@ -39,9 +46,37 @@ flat-timing-fault: $(FLAT_INPUTS)
 	  $(FLAT_RESOLVE_SPEF) > $(FLAT_FAULT_DIR)/tbuf_resolve.spef 2> $(FLAT_FAULT_DIR)/scaled_nets.txt
 	test "$$(cat $(FLAT_FAULT_DIR)/scaled_nets.txt)" -eq $(words $(FLAT_FAULT_NETS))
 	@echo "flat-timing-fault: timing func at SS with $(words $(FLAT_FAULT_NETS)) nets scaled $(FLAT_FAULT_SCALE) times"
-	$(FLAT_CHECK) --resolve-spef $(FLAT_FAULT_DIR)/tbuf_resolve.spef --mode func --corner SS --pending /dev/null \
-	  --out $(FLAT_FAULT_DIR)/run > $(FLAT_FAULT_DIR)/flat_timing.log 2>&1; \
+	$(FLAT_CHECK) --top-spef $(FLAT_TOP_SPEF) --resolve-spef $(FLAT_FAULT_DIR)/tbuf_resolve.spef --mode func \
+	  --corner SS --pending /dev/null --out $(FLAT_FAULT_DIR)/run > $(FLAT_FAULT_DIR)/flat_timing.log 2>&1; \
 	  status=$$?; grep "^flat_timing" $(FLAT_FAULT_DIR)/flat_timing.log | tail -n 8; test $$status -eq 1 && \
 	  awk '$$2 == "u_bank0/line_valid" && $$NF < 0 { found = 1 } END { exit !found }' \
 	    $(FLAT_FAULT_DIR)/run/func_SS/budget.txt
 	@echo "flat-timing-fault: the planted fault was caught"
+
+# the capture hold must fail at both corners on a top whose AXI clock bypass is far too slow
+# The clean top can fail capture hold already, so the fault counts as caught only where the worst
+# hold path ends on a clk_axi register.
+flat-timing-capture-fault: $(FLAT_INPUTS)
+	rm -rf $(FLAT_CAPTURE_FAULT_DIR) && mkdir -p $(FLAT_CAPTURE_FAULT_DIR)
+	awk -v pin='$(FLAT_CAPTURE_FAULT_PIN)' -v scale=$(FLAT_CAPTURE_FAULT_SCALE) ' \
+	  BEGIN { split(pin, parts, ":") } \
+	  /^\*[A-Z_]+/ { section = $$1 } \
+	  section == "*NAME_MAP" && /^\*[0-9]+ / { name = $$2; gsub(/\\/, "", name); \
+	    if (name == parts[1]) wanted = $$1 ":" parts[2] } \
+	  section == "*RES" && NF == 4 && wanted != "" && ($$2 == wanted || $$3 == wanted) { $$4 = $$4 * scale; count++ } \
+	  { print } \
+	  END { print count + 0 > "/dev/stderr" }' \
+	  $(FLAT_TOP_SPEF) > $(FLAT_CAPTURE_FAULT_DIR)/tbuf.spef 2> $(FLAT_CAPTURE_FAULT_DIR)/scaled_resistors.txt
+	test "$$(cat $(FLAT_CAPTURE_FAULT_DIR)/scaled_resistors.txt)" -eq 1
+	@echo "flat-timing-capture-fault: timing capture, $(FLAT_CAPTURE_FAULT_PIN) resistor times $(FLAT_CAPTURE_FAULT_SCALE)"
+	$(FLAT_CHECK) --top-spef $(FLAT_CAPTURE_FAULT_DIR)/tbuf.spef --resolve-spef $(FLAT_RESOLVE_SPEF) --mode capture \
+	  --pending /dev/null --out $(FLAT_CAPTURE_FAULT_DIR)/run > $(FLAT_CAPTURE_FAULT_DIR)/flat_timing.log 2>&1; \
+	  status=$$?; grep "^flat_timing" $(FLAT_CAPTURE_FAULT_DIR)/flat_timing.log | tail -n 8; test $$status -eq 1
+	for corner in SS FF; do \
+	  grep -q "^flat_timing: capture_$$corner: flat_timing.capture.$$corner.hold fails" \
+	    $(FLAT_CAPTURE_FAULT_DIR)/flat_timing.log && \
+	  awk '/^Path Group:/ { found = $$3 == "clk_axi"; exit } END { exit !found }' \
+	    $(FLAT_CAPTURE_FAULT_DIR)/run/capture_$$corner/worst_paths.rpt || exit 1; \
+	  echo "flat-timing-capture-fault: capture $$corner hold fails on clk_axi"; \
+	done
+	@echo "flat-timing-capture-fault: the planted fault was caught"

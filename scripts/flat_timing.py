@@ -14,11 +14,20 @@ import time
 from pathlib import Path
 
 LEVELS = ("tbuf", "tbuf_bank", "tbuf_resolve")
+MODES = ("func", "shift", "capture")
 PARTITIONS = {"u_bank0": "tbuf_bank", "u_bank1": "tbuf_bank", "u_bank2": "tbuf_bank", "u_bank3": "tbuf_bank",
               "u_resolve": "tbuf_resolve"}
 CORE_CLOCK = "clk"
 SETUP_CORNER = "SS"
 HOLD_CORNER = "FF"
+
+# Capture runs at 10 ns, where the risk is hold. It is judged on hold at both corners, and its
+# setup is only reported.
+HOLD_MODES = {"capture"}
+
+# The partitions have no capture constraints. Their functional ones give the port budgets, because
+# scan_en is low in capture as in func.
+BUDGET_MODE = {"func": "func", "shift": "shift", "capture": "func"}
 RECORD_FIELDS = {"partition": 2, "annotation": 2, "unannotated": 2, "clock": 4, "reference": 3, "wns": 2,
                  "tns": 2, "untimed": 1, "latency": 4, "ports": 3, "group": (3, 5), "tree": 5, "tap": 2,
                  "done": 0}
@@ -93,7 +102,8 @@ class Session:
         self.name = f"{mode}_{corner}"
         self.dir = out_dir / self.name
         self.log = self.dir / "sta.log"
-        self.check = "setup" if corner == SETUP_CORNER else "hold"
+        self.check = "setup" if corner == SETUP_CORNER and mode not in HOLD_MODES else "hold"
+        self.reported = ["setup"] if corner == SETUP_CORNER and mode in HOLD_MODES else []
         self.process = None
         self.handle = None
         self.start = None
@@ -108,6 +118,7 @@ def start_session(session, arguments, inputs, threads):
     session.dir.mkdir(parents=True)
     environment = dict(os.environ, LEVEL="flat_timing", FLAT_MODE=session.mode, FLAT_CORNER=session.corner,
                        FLAT_OUT=str(session.dir), FLAT_SDC=str(arguments.sdc_dir / f"tbuf.{session.mode}.sdc"),
+                       FLAT_JUDGED_CHECK=session.check, FLAT_REPORTED_CHECKS=" ".join(session.reported),
                        FLAT_TOP_V=inputs["tbuf", "netlist"], FLAT_BANK_V=inputs["tbuf_bank", "netlist"],
                        FLAT_RESOLVE_V=inputs["tbuf_resolve", "netlist"],
                        FLAT_TOP_SPEF=inputs.get(("tbuf", "spef"), ""),
@@ -313,6 +324,14 @@ def evaluate(session, arguments, budgets, dev_levels):
         return result
     result["wns"] = wns[session.check]
     result["tns"] = tns[session.check]
+    missing = [check for check in session.reported if check not in wns or check not in tns]
+    if missing:
+        problems.append(f"no {' or '.join(missing)} WNS or TNS was reported")
+        return result
+    result["reported"] = {check: (wns[check], tns[check]) for check in session.reported}
+    for check, (worst, total) in result["reported"].items():
+        if worst < 0:
+            result["notes"].append(f"{check} WNS {worst:.1f} ps, TNS {total:.1f} ps, reported and not judged")
     latency = {name: {"count": int(count), "early": number(early, "latency"), "late": number(late, "latency")}
                for name, count, early, late in records.get("latency", [])}
     result["latency"] = latency
@@ -468,11 +487,15 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
         lines.append(f"  {level:13} {kind:8} {path}  ({file_tag(copy)}, read from a copy)")
     for mode in sorted({result["session"].mode for result in results}):
         lines.append(f"  constraints   {mode:8} {arguments.sdc_dir / f'tbuf.{mode}.sdc'}")
+        if BUDGET_MODE[mode] != mode:
+            files = ", ".join(str(arguments.sdc_dir / f"{level}.{BUDGET_MODE[mode]}.sdc")
+                              for level in ("tbuf_bank", "tbuf_resolve"))
+            lines.append(f"  budgets       {mode:8} {files}")
     lines.append("")
 
     # Sessions
     lines.append("Sessions")
-    lines.append(f"  {'mode':6} {'corner':6} {'check':6} {'WNS ps':>10} {'TNS ps':>14} {'untimed':>8} "
+    lines.append(f"  {'mode':7} {'corner':6} {'check':6} {'WNS ps':>10} {'TNS ps':>14} {'untimed':>8} "
                  f"{'run s':>6}  result")
     for result in results:
         session = result["session"]
@@ -481,8 +504,11 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
         tns = f"{result['tns']:.1f}" if "tns" in result else "-"
         untimed = str(result.get("untimed", "-"))
         seconds = f"{session.seconds:.0f}" if session.seconds is not None else "-"
-        lines.append(f"  {session.mode:6} {session.corner:6} {session.check:6} {wns:>10} {tns:>14} {untimed:>8} "
+        lines.append(f"  {session.mode:7} {session.corner:6} {session.check:6} {wns:>10} {tns:>14} {untimed:>8} "
                      f"{seconds:>6}  {state}")
+        for check, (worst, total) in result.get("reported", {}).items():
+            lines.append(f"  {session.mode:7} {session.corner:6} {check:6} {worst:>10.1f} {total:>14.1f} {'-':>8} "
+                         f"{'-':>6}  reported")
     lines.append("")
 
     # Clock references and means
@@ -493,35 +519,35 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
         session = result["session"]
         means = ", ".join(f"{name} {value['early']:.1f} / {value['late']:.1f} ({value['count']})"
                           for name, value in sorted(result["latency"].items()))
-        lines.append(f"  {session.name:9} {means}")
+        lines.append(f"  {session.name:10} {means}")
         for clock, pin, place in result.get("references", []):
-            lines.append(f"  {'':9} port delays of {clock} count from {pin} ({place})")
+            lines.append(f"  {'':10} port delays of {clock} count from {pin} ({place})")
     lines.append("")
 
     # Clock trees
     lines.append("Clock trees, late arrival at the registers and at the H-tree taps (ps)")
     for result in results:
-        if "trees" not in result or result["session"].mode != "func":
+        if "trees" not in result or result["session"].mode not in ("func", "capture"):
             continue
         session = result["session"]
         for clock, (count, mean, low, high) in sorted(result["trees"].items()):
-            lines.append(f"  {session.name:9} {clock:8} {count:6} registers  mean {mean:7.1f}  min {low:7.1f}  "
+            lines.append(f"  {session.name:10} {clock:8} {count:6} registers  mean {mean:7.1f}  min {low:7.1f}  "
                          f"max {high:7.1f}  skew {high - low:6.1f}")
         if "clk" in result["trees"] and "clk_axi" in result["trees"]:
-            lines.append(f"  {'':9} clk_axi mean less clk mean: "
+            lines.append(f"  {'':10} clk_axi mean less clk mean: "
                          f"{result['trees']['clk_axi'][1] - result['trees']['clk'][1]:.1f}")
         taps = {tap: value for tap, value in result["taps"].items() if value != "missing"}
         if taps:
             values = [float(value) for value in taps.values()]
-            lines.append(f"  {'':9} taps " + ", ".join(f"{tap} {float(value):.1f}" for tap, value in taps.items()))
-            lines.append(f"  {'':9} tap spread {max(values) - min(values):.1f}")
+            lines.append(f"  {'':10} taps " + ", ".join(f"{tap} {float(value):.1f}" for tap, value in taps.items()))
+            lines.append(f"  {'':10} tap spread {max(values) - min(values):.1f}")
     lines.append("")
 
     # Groups
     lines.append("Worst path of each group across a boundary (ps). Each partition's share of the path counts its")
     lines.append("register and the uncertainty, from its mean clock arrival, against the largest (setup) or")
     lines.append("smallest (hold) share that its port delays leave it.")
-    lines.append(f"  {'session':9} {'from':9} {'to':9} {'slack':>9}  partition share")
+    lines.append(f"  {'session':10} {'from':9} {'to':9} {'slack':>9}  partition share")
     for result in results:
         for group in result.get("groups", []):
             session = result["session"]
@@ -534,15 +560,15 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
                     shares.append(f"{name} {used:.1f} (max {limit:.1f})")
                 else:
                     shares.append(f"{name} {used:.1f} (min {share[direction, 'min']:.1f})")
-            lines.append(f"  {session.name:9} {group['from']:9} {group['to']:9} {group['slack']:9.1f}  "
+            lines.append(f"  {session.name:10} {group['from']:9} {group['to']:9} {group['slack']:9.1f}  "
                          f"{'; '.join(shares)}")
-            lines.append(f"  {'':9} {group['start']} -> {group['end']}")
+            lines.append(f"  {'':10} {group['start']} -> {group['end']}")
     lines.append("")
 
     # Ports
     lines.append("Port budgets, worst port of each partition side (ps; the share the partition takes, its limit,")
     lines.append("and the margin to it)")
-    lines.append(f"  {'session':9} {'partition':10} {'side':7} {'share':>9} {'limit':>9} {'margin':>9}  port")
+    lines.append(f"  {'session':10} {'partition':10} {'side':7} {'share':>9} {'limit':>9} {'margin':>9}  port")
     for result in results:
         session = result["session"]
         for name in PARTITIONS:
@@ -552,7 +578,7 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
                     continue
                 over = len({item["port"] for item in result["over"][name] if item["direction"] == direction})
                 note = f"  ({over} over)" if over else ""
-                lines.append(f"  {session.name:9} {name:10} {direction:7} {entry['share']:9.1f} "
+                lines.append(f"  {session.name:10} {name:10} {direction:7} {entry['share']:9.1f} "
                              f"{entry['limit']:9.1f} {entry['margin']:9.1f}  {entry['port']}{note}")
     lines.append("")
 
@@ -575,7 +601,7 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
 
 def main():
     parser = argparse.ArgumentParser(description="Time the chip flat from every level's final netlist and SPEF.")
-    parser.add_argument("--mode", nargs="+", default=["func", "shift"], choices=["func", "shift"])
+    parser.add_argument("--mode", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corner", nargs="+", default=[SETUP_CORNER, HOLD_CORNER],
                         choices=[SETUP_CORNER, HOLD_CORNER])
     parser.add_argument("--out", type=Path, default=Path("build/flat_timing"))
@@ -608,7 +634,7 @@ def main():
         for path in [arguments.script] + [arguments.sdc_dir / f"tbuf.{mode}.sdc" for mode in arguments.mode]:
             if not path.exists():
                 raise Unreadable(f"{path} does not exist")
-        budgets = {mode: read_budgets(arguments.sdc_dir, mode) for mode in arguments.mode}
+        budgets = {mode: read_budgets(arguments.sdc_dir, BUDGET_MODE[mode]) for mode in arguments.mode}
         snapshot.mkdir(exist_ok=True)
         for level in LEVELS:
             option = level.replace("tbuf_", "").replace("tbuf", "top")

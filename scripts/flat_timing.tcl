@@ -166,22 +166,26 @@ foreach line [split $messages \n] {
 }
 record untimed $faults
 
-# Pick the check of the corner
-if {$corner eq $setup_corner} {
-    set side max
-    set check setup
-} elseif {$corner eq $hold_corner} {
-    set side min
-    set check hold
-} else {
-    error "corner $corner is neither the setup nor the hold corner"
+# Time the judged check, then the reported ones
+set check $::env(FLAT_JUDGED_CHECK)
+if {$check ni {setup hold}} {
+    error "FLAT_JUDGED_CHECK is $check, not setup or hold"
 }
+set side [expr {$check eq "setup" ? "max" : "min"}]
 puts "flat_timing: $mode $corner: timing ($check)"
 set worst_slack [sta::worst_slack_cmd $side]
 record wns $check [picoseconds $worst_slack]
 record tns $check [picoseconds [sta::total_negative_slack_cmd $side]]
 report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $out_dir/worst_paths.rpt
+foreach reported $::env(FLAT_REPORTED_CHECKS) {
+    set reported_side [expr {$reported eq "setup" ? "max" : "min"}]
+    puts "flat_timing: $mode $corner: timing ($reported, reported)"
+    record wns $reported [picoseconds [sta::worst_slack_cmd $reported_side]]
+    record tns $reported [picoseconds [sta::total_negative_slack_cmd $reported_side]]
+    report_checks -path_delay $reported_side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $out_dir/worst_paths_$reported.rpt
+}
 
 # Average the clock arrival at the registers of each region
 # Clock gates and SRAMs are left out, as the partitions' own runs leave them out.

@@ -124,15 +124,25 @@ set tap_pins [dict create \
     west [dict get $taps west] east [dict get $taps east] \
     resolve [dict get $taps resolve] logic [list [$logic findITerm Y]] \
     logic_west [list [$logic_west findITerm Y]] logic_east [list [$logic_east findITerm Y]]]
-proc tap_arrivals {tap_pins} {
+proc tap_arrivals {tap_pins {below 0}} {
     estimate_parasitics -placement
     set arrivals [dict create]
     dict for {tap iterms} $tap_pins {
         set values [lmap iterm $iterms {late_arrival [sta_pin $iterm]}]
-        dict set arrivals $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$below} {
+            set arrival [expr {$arrival + [dict get $::tap_insertion $tap]}]
+        }
+        dict set arrivals $tap $arrival
     }
     return $arrivals
 }
+
+# Insertion below each tap
+# A partition's tap adds the partition's own insertion, measured on its routed database, and a logic
+# tap the pad that its tree is given, so that the taps are balanced by their arrival at the registers.
+set tap_insertion [dict create west $bank_insertion_ps east $bank_insertion_ps resolve $resolve_insertion_ps \
+    logic $clock_insertion_ps logic_west $clock_insertion_ps logic_east $clock_insertion_ps]
 
 # Build the trees below the logic tap and behind the AXI clock mux
 # Gated nets are listed too, because the tree builder leaves out any net of the list's fanout that
@@ -295,7 +305,7 @@ proc size_for_tap {inst masters tap_pins tap target} {
     set best ""
     foreach name $masters {
         $inst swapMaster [[ord::get_db] findMaster $name]
-        set error [expr {abs([dict get [tap_arrivals $tap_pins] $tap] - $target)}]
+        set error [expr {abs([dict get [tap_arrivals $tap_pins 1] $tap] - $target)}]
         if {$best == "" || $error < [lindex $best 1]} {
             set best [list $name $error]
         }
@@ -304,15 +314,15 @@ proc size_for_tap {inst masters tap_pins tap target} {
 }
 
 # Balance the taps
-# A tap that arrives early gets a delay buffer ahead of it, sized to the gap, and the tap buffers are
-# then sized until every tap lies within a few picoseconds of the latest one. The logic taps are
-# balanced with their trees and pads below them, since those set the load that the tap drives.
+# A tap whose registers are reached early gets a delay buffer ahead of it, sized to the gap, and the
+# tap buffers are then sized until every tap lies within a few picoseconds of the latest one. The logic
+# taps are balanced with their trees and pads below them, since those set the load that the tap drives.
 set delays [dict create]
 
 # Add delay buffers ahead of the early taps, against the latest tap as built
-set latest [tcl::mathfunc::max {*}[dict values [tap_arrivals $tap_pins]]]
+set latest [tcl::mathfunc::max {*}[dict values [tap_arrivals $tap_pins 1]]]
 for {set round 0} {$round < 4} {incr round} {
-    set arrivals [tap_arrivals $tap_pins]
+    set arrivals [tap_arrivals $tap_pins 1]
     puts "H-tree delay round $round: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
     set changed 0
     dict for {tap arrival} $arrivals {
@@ -334,7 +344,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Size the delay and tap buffers of each early tap
 for {set round 0} {$round < 2} {incr round} {
-    set arrivals [tap_arrivals $tap_pins]
+    set arrivals [tap_arrivals $tap_pins 1]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     puts "H-tree sizing round $round: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
     dict for {tap arrival} $arrivals {
@@ -347,7 +357,7 @@ for {set round 0} {$round < 2} {incr round} {
         size_for_tap [$block findInst htree_$tap] $htree_tap_buffers $tap_pins $tap $latest
     }
 }
-set arrivals [tap_arrivals $tap_pins]
+set arrivals [tap_arrivals $tap_pins 1]
 puts "H-tree balanced: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
 detailed_placement
 
@@ -358,8 +368,9 @@ estimate_parasitics -placement
 
 # Report the taps
 set report [open $report_dir/htree.rpt w]
+set below [tap_arrivals $tap_pins 1]
 dict for {tap arrival} [tap_arrivals $tap_pins] {
-    puts $report [format "tap %-8s %7.1f ps" $tap $arrival]
+    puts $report [format "tap %-10s %7.1f ps, registers below at %7.1f ps" $tap $arrival [dict get $below $tap]]
 }
 puts $report [format "clk registers     %7.1f ps" [mean_register_arrival clk]]
 puts $report [format "clk_axi registers %7.1f ps" [mean_register_arrival clk_axi]]

@@ -33,3 +33,24 @@ set htree_leaf_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L B
 # few overflows there and leaves them to the detailed router.
 set route_adjustment 0.15
 set route_options {-allow_congestion}
+
+# Hold of the scan modes
+# In shift and capture the clock mux passes clk straight to the AXI registers, up to 90 ps ahead of the
+# divided clock. With test_mode released the timer takes that bypass as the early clock path, so the
+# route and ECO stages also repair the hold misses that the scan modes show (33 buffers on the first
+# pass's global route, clear_color to cfg_clear_color at -11.6 ps).
+proc repair_scan_mode_hold {} {
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::eco_hold_margin_ps -max_buffer_percent $::hold_buffer_pct
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+proc hook_route_repair {} {
+    repair_scan_mode_hold
+}
+
+proc hook_eco_repair {} {
+    repair_scan_mode_hold
+}

@@ -12,10 +12,19 @@ read_db $build_dir/6_route.odb
 read_timing_views
 set_dont_use_cells
 set ::clock_tree_built 1
-read_constraints $sdc_file
-set_parasitics
-set_propagated_clock [all_clocks]
-read_spef $build_dir/6_route.spef
+# The SDC measures the registers' mean clock arrival, which the port delays count from, as it is read.
+# A level that sets eco_parasitics_first reads the SPEF ahead of it, so that the mean is the extracted one.
+if {[info exists eco_parasitics_first] && $eco_parasitics_first} {
+    set_parasitics
+    read_spef $build_dir/6_route.spef
+    read_constraints $sdc_file
+    set_propagated_clock [all_clocks]
+} else {
+    read_constraints $sdc_file
+    set_parasitics
+    set_propagated_clock [all_clocks]
+    read_spef $build_dir/6_route.spef
+}
 
 # Repair hold where the extracted wires leave a miss
 # The routed estimate reads a few picoseconds better than extraction on short input paths, so the

@@ -88,7 +88,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(if $(filter tbuf,$(LEVEL)),build/
 
 # The top reads the views of its partitions, each remade by its own make when out of date
 ifeq ($(LEVEL),tbuf)
-BLOCK_VIEWS := $(foreach block,tbuf_bank tbuf_resolve,build/$(block)/$(block)_TT.lib)
+BLOCK_VIEWS := $(foreach block,tbuf_bank tbuf_resolve,build/$(block)/$(block).lef build/$(block)/$(block)_TT.lib)
 $(FLOW_DIR)/2_floorplan.odb: $(BLOCK_VIEWS)
 $(BLOCK_VIEWS): flow-block-views
 	$(MAKE) abstract LEVEL=$(word 2,$(subst /, ,$@)) SDC_FILE=flow/sdc/$(word 2,$(subst /, ,$@)).func.sdc

@@ -18,30 +18,30 @@ tbuf,wire_length_um,285037
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256
-tbuf_bank,cell_area_um2,2491.65
+tbuf_bank,cell_area_um2,2492.03
 tbuf_bank,core_area_um2,9247.86
 tbuf_bank,die_area_um2,9469.3
 tbuf_bank,excepted_endpoints,0
 tbuf_bank,exceptions,2
-tbuf_bank,hold_slack_ns,0.003696
+tbuf_bank,hold_slack_ns,0.003507
 tbuf_bank,period_ns,1.111
-tbuf_bank,power_mw,83.6431
-tbuf_bank,setup_slack_ns,0.011766
+tbuf_bank,power_mw,83.6444
+tbuf_bank,setup_slack_ns,0.008517
 tbuf_bank,synth_cells,14315
 tbuf_bank,timed_endpoints,12964
-tbuf_bank,wire_length_um,140099
+tbuf_bank,wire_length_um,140110
 tbuf_resolve,bench_fragments_per_cycle,8
 tbuf_resolve,bench_holdoff_cycles,260
 tbuf_resolve,bench_resolve_cycles,256
-tbuf_resolve,cell_area_um2,2897.37
+tbuf_resolve,cell_area_um2,2897.59
 tbuf_resolve,core_area_um2,5370.86
 tbuf_resolve,die_area_um2,5565.83
 tbuf_resolve,excepted_endpoints,0
 tbuf_resolve,exceptions,2
-tbuf_resolve,hold_slack_ns,0.005447
+tbuf_resolve,hold_slack_ns,0.005595
 tbuf_resolve,period_ns,1.111
-tbuf_resolve,power_mw,4.81133
-tbuf_resolve,setup_slack_ns,0.007734
+tbuf_resolve,power_mw,4.81079
+tbuf_resolve,setup_slack_ns,0.012615
 tbuf_resolve,synth_cells,15814
 tbuf_resolve,timed_endpoints,11386
-tbuf_resolve,wire_length_um,90575.8
+tbuf_resolve,wire_length_um,90124.7

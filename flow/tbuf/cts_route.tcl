@@ -26,6 +26,8 @@ set htree_leaf_percentile 0.9
 set htree_leaf_rounds 5
 set htree_leaf_buffer BUFx8_ASAP7_75t_L
 set htree_leaf_slew_ps 65.0
+# An AXI leaf over 70 um of the channel between the bank rows read 98 ps at TT once routed (run r08).
+set htree_axi_leaf_slew_ps 40.0
 set htree_leaf_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing
@@ -47,9 +49,22 @@ proc repair_scan_mode_hold {} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# Slew after the hold repair
+# The route stage runs at the fast corner, and the hold buffers that it adds left 16 pins over the
+# 320 ps slew limit at the slow corner (370 ps at most). The fast corner's slew is about 0.87 of the
+# slow one's there, so slew and capacitance are repaired again with 15% margin.
 proc hook_route_repair {} {
     repair_scan_mode_hold
+    release_test_ports
+    repair_design -slew_margin 15 -cap_margin 15
+    hold_test_ports
 }
+
+# Port reference of the hold ECO
+# Read ahead of the SPEF, the SDC took the registers' mean clock arrival without wire parasitics, and
+# the ECO then repaired the ingress inputs against a reference 18 ps later than the extracted one
+# (sign-off hold -12.9 ps on frag_data at FF).
+set eco_parasitics_first 1
 
 proc hook_eco_repair {} {
     repair_scan_mode_hold

@@ -234,6 +234,8 @@ proc balance_leaves {net_name} {
 # Strengthen the leaf drivers whose registers see a slow clock edge
 # Long leaves behind the clock gates left 25 ingress registers at 79 ps of clock slew at the typical
 # corner against 60 (run r06); the slow corner's slew, about 1.2 times the typical, is held here.
+# The estimate reads the AXI leaves along the channel between the bank rows short, so they are held
+# to a lower figure.
 proc leaf_slew {registers} {
     return [tcl::mathfunc::max {*}[lmap iterm $registers {get_property [sta_pin $iterm] slew_max_rise}]]
 }
@@ -256,13 +258,16 @@ proc split_leaf {registers} {
 }
 
 set htree_leaf_count 0
-proc strengthen_leaves {net_name} {
+proc strengthen_leaves {net_name {limit_ps ""}} {
+    if {$limit_ps == ""} {
+        set limit_ps $::htree_leaf_slew_ps
+    }
     for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
         set changed 0
         foreach registers [tap_leaves $net_name] {
             set slew [leaf_slew $registers]
-            if {$slew <= $::htree_leaf_slew_ps} {
+            if {$slew <= $limit_ps} {
                 continue
             }
             set inst [[[[lindex $registers 0] getNet] getFirstOutput] getInst]
@@ -287,6 +292,10 @@ foreach tap {logic_west logic logic_east} {
     strengthen_leaves htree_tap_$tap
     balance_leaves htree_tap_$tap
 }
+
+# Strengthen the leaves of the AXI registers too
+# Behind the clock mux their leaves reached 98 ps of clock slew at the typical corner (run r08).
+strengthen_leaves [[[[$block findInst u_clkgen.u_axi_mux.u_mux] findITerm Y] getNet] getName] $htree_axi_leaf_slew_ps
 detailed_placement
 estimate_parasitics -placement
 

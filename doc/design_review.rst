@@ -210,9 +210,10 @@ Faults found later
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, ``clk`` at 10 ns) is
        added, and its hold is checked at both corners with extracted
        parasitics.
-     - open, not built yet
-     - sign-off timing in capture mode, once the scan chains and clock
-       trees exist
+     - built in flat timing (``flow/sdc/tbuf.capture.sdc``), since the
+       locked limits time func and shift alone; hold is met at FF and
+       missed by 11.6 ps at SS, which stays open
+     - ``make flat-timing``, mode capture, and ``flat-timing-capture-fault``
    * - R15
      - medium
      - After a core reset alone, shader export went on sending the rest of

@@ -84,3 +84,39 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - 0 routing, 386 deck (M6.W.2)
      - 2,689 um2 cells, core 53,069 um2
+   * - r07
+     - tbuf_resolve
+     - sign-off, built by make
+     - +12.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,898 um2 cells, core 5,371 um2
+   * - r07
+     - tbuf_bank
+     - sign-off, built by make, Vt ECO
+     - +8.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 2,492 um2 cells, core 9,248 um2
+   * - r08
+     - tbuf
+     - sign-off, built by make
+     - +33.8
+     - 0
+     - -12.9
+     - 0
+     - 0
+     - 2,701 um2 cells, core 53,069 um2
+   * - r09
+     - tbuf
+     - sign-off, rebuilt on the final partition views
+     - +8.2
+     - 0
+     - +4.6 at FF, -13.7 at SS
+     - 0
+     - 0 (194 router-rule violations left by the ECO)
+     - 2,762 um2 cells, core 53,069 um2

@@ -12,49 +12,51 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the first full pass: every level has been taken from its placed
-database through scan, clock tree, routing and GDS and run through
-`signoff`, and flat timing, the scan shift simulation and the final layout
-checks have run on the results. Nothing is signed off at the top, and only
-`tbuf_resolve` gives SIGNOFF PASS. The figures come from the runs named
-beside them. The layouts and the sign-off runs come from the scripts of
-commit e1c1958, except where run r05 says that a partition database came from
-an earlier revision of a late stage; the flat timing figures, with the clock
-tree report, come from commit 9820bfc. Every miss is listed in
-signoff/pending with its figure.
+This is the first full pass. Every level is built by `make` from the
+committed files, from synthesis through scan, clock tree, routing, ECO and
+GDS, and has been run through `signoff`; flat timing, the scan shift
+simulation and the final layout checks have run on the results. Both
+partitions give SIGNOFF PASS. The top does not: its static drop, hold at
+the slow corner, slews and four clock pins miss, as listed below and in
+signoff/pending with their figures.
+
+The partition figures come from run r07, made with the scripts of commit
+980bd23 and the bank's setup ECO of commit 2b38007. The top's figures come
+from run r09, made with the scripts of commit f4d93d3. The flat timing
+figures come from r09's results with the scripts of the commit that adds
+this text.
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS | none | r05 |
-| tbuf_bank | SIGNOFF FAIL | one M4 short at an SRAM pin; 8 clock-gate enables at 332 ps slew (limit 320 ps) | r05 |
-| tbuf | SIGNOFF FAIL | setup -106 ps, hold -16 ps, slews, port-register skew, clock slew, 386 M6 width markers, the bank's run, 4 unread address bits (now allowed) | r06 |
+| tbuf_resolve | SIGNOFF PASS | none | r07 |
+| tbuf_bank | SIGNOFF PASS | none | r07 |
+| tbuf | SIGNOFF FAIL | static drop 7.6% (limit 2.5%); hold -13.7 ps at SS on 21 AXI scan inputs; 16 pins over the 320 ps slew limit; clock slew 60.7 ps at TT on 4 pins (limit 60); mutants 25 of 30 | r09 |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +7.7 ps, bank +11.8 ps, top -106.0 ps (8 endpoints) | r05, r06 |
-| hold slack at FF, extracted | 0 or better | resolve +5.4 ps, bank +3.7 ps, top -0.4 ps (func), -16.2 ps (shift) | r05, r06 |
-| flat timing, all levels, SS and FF, both modes | no miss, budgets kept | setup -106.0 ps, hold -16.2 ps; 7 bank inputs over their share by up to 5.2 ps, 2 resolve inputs short of hold by 2.1 ps | r06 |
-| H-tree tap spread | at most 20 ps | 21.4 ps at SS, 6.1 ps at FF, extracted (pending) | r06 |
-| insertion delay at the core registers | at most 595 ps | 484 ps latest, 433 ps mean, at SS, flat | r06 |
-| insertion delay at the AXI registers | at most 714 ps | 484 ps latest at SS, flat; 49 ps after the core registers' mean | r06 |
-| clock skew | at most 100 ps | resolve 66.8 ps, bank 61.8 ps, top 133.9 ps flat at SS (pending), 82.9 ps at FF | r05, r06 |
-| static drop | top 2.5%, partitions 0.5% | resolve 0.26%, bank 0.36%, top 1.62% from the bumps | r05, r06 |
-| utilization | bank 54%, resolve 50% | 57.5%, 54.7% after tree and hold repair (54.2%, 49.9% as placed) | r05 |
-| SLVT share | at most 28% of cells | bank 0%, resolve 0%, top 0.03% | r05, r06 |
-| hold buffers | under 10% of cell area | bank 8.5%, resolve 6.6%, top 15.0% | r05, r06 |
-| plain top channels | at most 12 um | widest 4.32 um | r06 |
-| cells as placed | about 119,000 (an estimate) | 111,891 after tree and repair (4 x 18,224 + 20,183 + 18,812) | r05, r06 |
-| scan chains | twelve, flushed | twelve, every bit arrives (`make scan-sim`) | r05, r06 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +12.6 ps, bank +8.5 ps, top +8.2 ps | r07, r09 |
+| hold slack, extracted | 0 or better | resolve +5.6 ps, bank +3.5 ps; top met at FF, -13.7 ps at SS (21 endpoints) | r07, r09 |
+| flat timing, all levels, SS and FF, func, shift and capture | no miss, budgets kept | setup +8.5 ps, hold +3.5 ps at FF, capture hold -11.6 ps at SS; bank and resolve inputs over their shares by up to 11.8 ps | r09 |
+| H-tree tap spread | at most 20 ps | 88.2 ps at SS, 53.5 ps at FF, the resolve tap taken about 70 ps late on purpose (pending) | r09 |
+| insertion delay at the core registers | at most 595 ps | 518 ps latest, 474 ps mean, at SS, flat (the latest from the capture session, where the AXI registers come early) | r09 |
+| insertion delay at the AXI registers | at most 714 ps | 592 ps latest at SS, flat; 84 ps after the core registers' mean | r09 |
+| clock skew | at most 100 ps | resolve 66.5 ps, bank 61.7 ps, top 158.8 ps flat at SS over clk's registers with the AXI ones (pending), 85 ps over the core registers alone, 89.1 ps at FF | r07, r09 |
+| static drop | top 2.5%, partitions 0.5% | resolve 0.26%, bank 0.36%, top 7.63% from the bumps with each bank at 83.6 mW (pending) | r07, r09 |
+| utilization | bank 54%, resolve 50% | 57.5%, 54.7% after tree and hold repair | r07 |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 0.1% | r07, r09 |
+| hold buffers | under 10% of cell area | bank 8.5%, resolve 6.6%, top 16.1% (pending) | r07, r09 |
+| plain top channels | at most 12 um | widest 4.32 um | r09 |
+| cells as placed | about 119,000 (an estimate) | 112,626 after tree and repair (4 x 18,228 + 20,184 + 19,530) | r07, r09 |
+| scan chains | twelve, flushed | twelve, every bit arrives (`make scan-sim`) | r07, r09 |
 | lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage |
 | mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top | sign-off mutants |
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
 RTL is frozen as it stands at commit d144c56, the last commit that changed
-it, and the freeze is declared with this pass. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit. CI
-runs coverage from the freeze on.
+it. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit. CI runs coverage from the freeze on.
 
 ## Tools
 
@@ -73,11 +75,12 @@ sign-off. Only `SIGNOFF PASS` from
 | `make model` | runs the Murphi models of the lane pipeline and the tile sequence |
 | `make place LEVEL=tbuf_bank` | synthesis, floorplan, power grid and placement of one level |
 | `make gds LEVEL=tbuf_bank` | the same level on through clock tree, routing, hold ECO and GDS |
+| `make partition-tbuf_bank` | a partition to GDS with its LEF and timing views (`make signoff` builds both partitions side by side) |
 | `make abstract LEVEL=tbuf_bank` | a routed partition's LEF and its SS, FF and TT timing views for the top |
 | `make xsim` | the four-state reset simulation in Icarus |
 | `make scan-sim LEVEL=tbuf` | flushes a pattern through every scan chain of a level's final netlist |
 | `make check-final LEVEL=tbuf` | SLVT share, hold-buffer area, utilization, channels and pin order of a final database |
-| `make flat-timing` | every level's final netlist and SPEF in one timing session, both modes, SS and FF |
+| `make flat-timing` | every level's final netlist and SPEF in one timing session, func, shift and capture, SS and FF |
 | `make signoff` | every level to GDS, `signoff run` of each, and the checks above (hours, outside CI) |
 | `make ci` | the test command of CI (`.ci/run` calls it) |
 
@@ -100,23 +103,34 @@ sign-off. Only `SIGNOFF PASS` from
 Every sign-off miss and every miss of the project's own checks is listed in
 signoff/pending with its figure. Beyond those rows:
 
-- The partitions' databases of this pass were made by earlier revisions of
-  the clock-tree shift repair, the route stage and the hold ECO (run r05), and
-  the bank's ECO did not finish, so its final database is its routed one. The
-  top's ECO stage was not run either. A clean `make signoff` has not been run
-  and will differ from these results.
-- The top's clock tree leaves about 150 ps between its gated and ungated
-  registers and between regions of the strip (run r06), which drives its hold
-  buffers to 15% of the cell area, its port-register skew over the limit and
-  most of the hold misses. The tree builder does not balance the gated nets
-  that the H-tree script hands it.
-- In flat timing the partitions' registers arrive about 50 ps apart (banks
-  441 ps, resolve 390 ps, late at SS), because the bank's root was padded to
-  resolve's tree-stage insertion and the two moved apart afterwards.
-- The scan capture mode (test_mode 1, scan_en 0) has no constraints yet
-  (review R14).
+- The databases of r07 and r09 were each written by their make stage from
+  committed files, but not in one `make signoff` from an empty folder. The
+  bank's ECO was run a second time after its setup ECO was added (its tree
+  and route databases were marked up to date by hand, since that change acts
+  in the ECO alone), and the top was rebuilt once the bank's LEF had changed
+  (r08, r09). A clean `make signoff` builds the same sequence of stages with
+  the same scripts; it has not been run end to end.
+- The top's static drop is 7.63% once each bank counts with its own 83.6 mW
+  (run r09). The grid from the bumps into the banks needs more metal and
+  more via stacks; the top must then be rebuilt from its grid.
+- The top's ECO detailed route left 194 violations of the router's own rules
+  (supply rails against clock nets on M1 and M2 in the strip) after it routed
+  a scan enable branch again on a pin without access point. Sign-off's routing
+  and LVS checks passed on that layout.
+- The top repairs hold at FF alone, so hold at SS is not repaired there: the
+  split AXI leaves left 21 AXI scan inputs short at SS (r09).
+- The resolve tap is taken about 70 ps after the bank taps, because resolve's
+  routed tree is 69 ps shorter than the bank's (233 against 302 ps). This
+  balances the registers (within 21 ps across the regions at SS) but breaks
+  the 20 ps tap spread. Padding resolve's own tree to the bank's insertion
+  would keep both.
+- The partitions' ECO reads the SDC ahead of the SPEF, so their port
+  reference is measured without wire parasitics; their sign-off hold passes.
+- The locked limits give clocks and ports for func and shift only, so scan
+  capture (review R14) is timed by the project's flat timing alone
+  (`flow/sdc/tbuf.capture.sdc`), where it misses hold by 11.6 ps at SS.
 - Flat timing counts the top's port delays from a register chosen among all
-  levels' registers, which lies about 30 ps from the mean of the top's own.
+  levels' registers.
 - The four-state simulation models the asynchronous clear of the
   synchronizer cells on the falling edge of the reset only, so its bench
   asserts the resets with an edge at time 0.
@@ -131,5 +145,5 @@ level, the floorplan check on both placed partitions, and the planted faults
 of the floorplan check and of the placement stage's constraint check.
 `make signoff` runs outside CI. The planted faults of the scan shift
 simulation, the final layout check and flat timing (`make scan-sim-fault`,
-`check-final-fault`, `flat-timing-fault`) each failed their check when they
-were written, and run outside CI too.
+`check-final-fault`, `flat-timing-fault`, `flat-timing-capture-fault`) each
+failed their check when they were written, and run outside CI too.

@@ -8,23 +8,19 @@ set sdc_file $::env(SDC_FILE)
 set_thread_count $thread_count
 
 # Load the routed database with its extracted parasitics
-read_db $build_dir/6_route.odb
+# The SDC measures the registers' mean clock arrival, which the port delays count from, as it is read,
+# so the SPEF is read ahead of it and the mean is the extracted one.
+# The top runs the ECO in two sessions of one corner each, fast then slow, and names their databases.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
+read_db $build_dir/$eco_input.odb
 read_timing_views
 set_dont_use_cells
 set ::clock_tree_built 1
-# The SDC measures the registers' mean clock arrival, which the port delays count from, as it is read.
-# A level that sets eco_parasitics_first reads the SPEF ahead of it, so that the mean is the extracted one.
-if {[info exists eco_parasitics_first] && $eco_parasitics_first} {
-    set_parasitics
-    read_spef $build_dir/6_route.spef
-    read_constraints $sdc_file
-    set_propagated_clock [all_clocks]
-} else {
-    read_constraints $sdc_file
-    set_parasitics
-    set_propagated_clock [all_clocks]
-    read_spef $build_dir/6_route.spef
-}
+set_parasitics
+read_spef $build_dir/$eco_input.spef
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
 
 # Repair hold where the extracted wires leave a miss
 # The routed estimate reads a few picoseconds better than extraction on short input paths, so the
@@ -45,6 +41,13 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_b
 set_case_analysis 0 [get_ports scan_en]
 
 run_hook eco_repair
+
+# Repair slew, capacitance and fanout after the last hold repair
+# Hold buffers load the nets that they are put on, so the electrical repair comes last, with the test
+# ports released as in the route stage.
+release_test_ports
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+hold_test_ports
 
 # Clear the fill around each new buffer
 # Only nearby fill is removed, because remove_fillers followed by filler_placement took over half an
@@ -89,8 +92,11 @@ foreach net [$block getNets] {
 puts "ECO: [llength $changed] nets changed"
 
 # Route again the signal nets that detailed routing left with a violation
-if {[file exists $report_dir/route_drc.rpt]} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $report_dir/route_drc.rpt]] {
+set input_drc [expr {$eco_input == "6_route" ? "$report_dir/route_drc.rpt" : "$report_dir/eco_drc_$eco_input.rpt"}]
+set output_drc [expr {$eco_output == "final" ? "$report_dir/eco_drc.rpt" : "$report_dir/eco_drc_$eco_output.rpt"}]
+file delete $output_drc
+if {[file exists $input_drc]} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $input_drc]] {
         set net [$block findNet [string map {\\ ""} $name]]
         if {$net == "NULL"} {
             set net [$block findNet $name]
@@ -126,7 +132,7 @@ if {[llength $changed] > 0} {
     # The router can stop with DRT-1231 on a pin beside a new buffer, and routes it once its wires are gone.
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -db_process_node 7 \
+        set failed [catch {detailed_route -output_drc $output_drc -db_process_node 7 \
             -droute_end_iter 64 -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
@@ -149,19 +155,21 @@ if {[llength $changed] > 0} {
     global_connect
 }
 set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $report_dir/eco_drc.rpt]]]
+if {[file exists $output_drc]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $output_drc]]]
 }
 puts "ECO: detailed route left $violations violations"
 
-# Write the final views
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_pg.v
+# Write the views
+write_db $build_dir/$eco_output.odb
+if {$eco_output == "final"} {
+    write_def $build_dir/final.def
+    write_verilog $build_dir/final.v
+    write_verilog -include_pwr_gnd $build_dir/final_pg.v
+}
 if {$violations > 0} {
-    utl::warn FLW 71 "the hold repair left $violations routing violations, see $report_dir/eco_drc.rpt"
+    utl::warn FLW 71 "the hold repair left $violations routing violations, see $output_drc"
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-report_stage final
+write_spef $build_dir/$eco_output.spef
+report_stage $eco_output

@@ -29,7 +29,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-abstract: $(FLOW_DIR)/$(LEVEL).lef $(FLOW_DIR)/$(LEVEL)_FF.lib $(FLOW_DIR)/$(LEVEL)_TT.lib
+abstract: $(FLOW_DIR)/$(LEVEL).lef $(FLOW_DIR)/$(LEVEL)_FF.lib $(FLOW_DIR)/$(LEVEL)_TT.lib $(FLOW_DIR)/insertion.txt
 
 # Run a stage, keep its log and stop on a failure
 define run_stage
@@ -89,7 +89,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(if $(filter tbuf,$(LEVEL)),build/
 # The top reads the views of its partitions, each remade by its own make when out of date
 ifeq ($(LEVEL),tbuf)
 BLOCK_VIEWS := $(foreach block,tbuf_bank tbuf_resolve,build/$(block)/$(block).lef build/$(block)/$(block)_TT.lib)
+BLOCK_INSERTION := $(foreach block,tbuf_bank tbuf_resolve,build/$(block)/insertion.txt)
 $(FLOW_DIR)/2_floorplan.odb: $(BLOCK_VIEWS)
+$(FLOW_DIR)/5_cts.odb: $(BLOCK_INSERTION)
+$(BLOCK_INSERTION): $(BLOCK_VIEWS)
 $(BLOCK_VIEWS): flow-block-views
 	$(MAKE) abstract LEVEL=$(word 2,$(subst /, ,$@)) SDC_FILE=flow/sdc/$(word 2,$(subst /, ,$@)).func.sdc
 .PHONY: flow-block-views
@@ -105,6 +108,10 @@ $(FLOW_DIR)/$(LEVEL)_FF.lib: $(FLOW_DIR)/$(LEVEL).lef
 # The typical view serves sign-off's typical corner only
 $(FLOW_DIR)/$(LEVEL)_TT.lib: $(FLOW_DIR)/$(LEVEL)_FF.lib
 	$(call run_stage,5_abstract_TT,CORNER=TT $(OPENROAD) flow/abstract.tcl)
+
+# Clock insertion of a routed partition, which the top's H-tree balances its taps with
+$(FLOW_DIR)/insertion.txt: $(FLOW_DIR)/final.odb scripts/partition_insertion.tcl $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,5_insertion,$(OPENROAD) scripts/partition_insertion.tcl)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -33,7 +33,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# AXI4-Lite, against the forwarded clock axi_clk
+# scan capture at the test clock, with the AXI registers on the bypass
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# AXI4-Lite, against the forwarded clock at the axi_clk pin
 [[timing.port]]
 name = ["s_axi_*"]
 modes = ["func"]
@@ -41,6 +48,7 @@ input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+against = "pin"
 
 # fragment and resolved-pixel links, against clk
 [[timing.port]]
@@ -60,10 +68,10 @@ output_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# every port in scan shift, at 100 MHz
+# every port in scan shift and capture, at 100 MHz
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
@@ -78,3 +86,8 @@ min = 8.0
 [[goal]]
 figure = "bench_resolve_cycles"
 max = 256
+
+# outline at RTL freeze: four banks and the resolve column, channels of at most 12 um, and the logic strip
+[[goal]]
+figure = "die_area_um2"
+max = 53600.0

@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze: 54% utilization as placed, SRAM row included
+[[goal]]
+figure = "die_area_um2"
+max = 9470.0

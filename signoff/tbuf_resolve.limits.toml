@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze: 50% utilization as placed, the column spanning both bank rows
+[[goal]]
+figure = "die_area_um2"
+max = 5566.0

@@ -8,11 +8,18 @@ set htree_balance_ps 4.0
 set clock_insertion_ps 320
 
 # Insertion of the routed partitions from their clk pins, at the slow corner
-# Both were padded to 320 ps on the placement estimate, which reads long. Their routed databases give
-# 302 and 233 ps once extracted (scripts/partition_insertion.tcl, run r07), so the resolve tap is
-# taken later than the bank taps by the difference.
-set bank_insertion_ps 302
-set resolve_insertion_ps 233
+# Each partition pads its root on the placement estimate, which reads long by an amount of its own, so
+# the taps are balanced with the insertion that scripts/partition_insertion.tcl measures on the routed
+# and extracted partition.
+proc partition_insertion {block} {
+    set file build/$block/insertion.txt
+    if {![file exists $file] || ![regexp -line {^mean_ps ([0-9.]+)$} [exec cat $file] -> value]} {
+        utl::error FLW 81 "$file holds no insertion of $block"
+    }
+    return $value
+}
+set bank_insertion_ps [partition_insertion tbuf_bank]
+set resolve_insertion_ps [partition_insertion tbuf_resolve]
 set htree_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set htree_tap_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set htree_delay_step_ps 20.0

@@ -13,7 +13,7 @@ set setup_margin_ps 10
 set hold_margin_ps 5
 set hold_buffer_pct 25
 set eco_hold_margin_ps $hold_margin_ps
-set eco_slew_margin_pct 5
+set eco_slew_margin_pct 10
 
 # Timing pin of a database pin
 proc sta_pin {iterm} {

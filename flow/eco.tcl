@@ -44,7 +44,9 @@ run_hook eco_repair
 
 # Repair slew, capacitance and fanout after the last hold repair
 # Hold buffers load the nets that they are put on, so the electrical repair comes last, with the test
-# ports released as in the route stage.
+# ports released as in the route stage. It runs on the placement estimate, because the resizer stops
+# with RSZ-0074 on the global routes of a net that the hold repair has split.
+estimate_parasitics -placement
 release_test_ports
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 hold_test_ports

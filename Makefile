@@ -12,6 +12,8 @@ include tb/xsim.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/scan.mk scripts/checks.mk scripts/flat.mk
+include scripts/handoff.mk
+include scripts/ir.mk
 
 .PHONY: help ci signoff partition-tbuf_bank partition-tbuf_resolve signoff-build signoff-run signoff-checks signoff-function signoff-early check-floorplan \
 	check-floorplan-fault flow-fault
@@ -22,6 +24,8 @@ help:
 	@echo "make place LEVEL=L   synthesis to placement of one level"
 	@echo "make ci              the checks that CI runs"
 	@echo "make signoff         every level to GDS, sign-off and the project's own checks (hours)"
+	@echo "make handoff         hand-off views of every finished level; make tap-spread: the top's tap spread"
+	@echo "make ir-partitions   the top's static drop at the partitions' pins; make ir-partitions-fault: its planted faults"
 
 # sign-off of function at every level
 signoff-function:

@@ -100,6 +100,7 @@ signoff-checks: signoff-build
 	  $(MAKE) scan-sim LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) ir-partitions || status=1; \
 	$(MAKE) xsim || status=1; \
 	exit $$status
 

@@ -807,19 +807,60 @@ Power
 =====
 
 Each partition has M1 and M2 rails and M4 and M5 straps, with its supply pins
-on M5. The top has an M8 and M9 mesh (M8 at a 10.8 um pitch, so that the
-via stacks leave M6 and M7 free for the top's wires over the partitions)
-with via stacks through M6 and M7 to the
-partitions' M5 straps and to its own rails. The supplies are fed at
-flip-chip bumps on a regular grid, one rail's bumps about 40 um apart, which
-is about 7 x 5 bumps a rail on the die, and closer over the SRAM rows. The
-sign-off configuration lists each bump as several points on the M9 straps
-under its pad (R7).
+on M5 (0.12 um straps, one pair every 5.4 um). The top has M1 and M2 rails and
+M5 straps in the strip and the channel, and an M8 and M9 mesh over the whole
+die. Via stacks from M8 through M6 and M7 land on the partitions' M5 pins and
+on the top's own M5 straps. M9 carries the supply pins, where the bumps land.
 
-Each SRAM is counted at 3 mW, 120 mW for the 40. A bank's row of ten draws
-30 mW over 136 x 33.6 um, about 6.6 W/mm\ :sup:`2`. At 0.63 V one SRAM draws
-about 4.8 mA, and the via arrays from M8 down to the partitions' M5 are
-sized for that.
+Bumps
+-----
+
+The chip is assumed to feed the block from flip-chip bumps on a regular
+20 um grid, rails alternating, each under a 16 um pad: 7 rows of 15 bumps over
+the die, so one rail's bumps stand about 28 um apart. The pattern is not
+denser than this anywhere, and the drop is met by the grid, not by more bumps.
+Sign-off takes each bump as points on the M9 straps under its pad
+(``scripts/bump_sources.py`` writes them into the top's sign-off
+configuration, R7).
+
+Current
+-------
+
+The power of each level is sign-off's own figure for that level's finished
+netlist on the bench's workload (eight fragments a cycle, tiles resolved with
+``px_ready`` high) at 900 MHz and the typical corner, and the top counts each
+partition with the figure of its own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power
+     - Current at 0.7 V
+     - Over
+   * - Each bank (ten SRAMs at their Liberty power, two lanes)
+     - 83.6 mW
+     - 119 mA
+     - 9,470 um\ :sup:`2`
+   * - Resolve
+     - 4.8 mW
+     - 6.9 mA
+     - 5,566 um\ :sup:`2`
+   * - The top's own cells
+     - 5.7 mW
+     - 8.1 mA
+     - the strip and channel
+   * - Total
+     - 344.9 mW
+     - 493 mA
+     - 53,600 um\ :sup:`2`
+
+A bank draws 8.8 W/mm\ :sup:`2`, so about 12 bumps of each rail lie over it
+and each carries about 10 mA.
+
+Drop budget
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -827,19 +868,49 @@ sized for that.
 
    * - Static drop
      - Share
-     - At 0.63 V
-   * - Top
+     - At 0.7 V
+   * - Top, bumps to the partitions' pins
      - 2.5%
-     - 15.8 mV
-   * - Each partition
+     - 17.5 mV
+   * - Each partition, pins to its cells
      - 0.5%
-     - 3.2 mV
-   * - Total on each rail
-     - 3%
-     - 18.9 mV
+     - 3.5 mV
 
-The drops of the two levels add, so the limit is split between them. The top's
-drop is first analysed as soon as one bank is placed.
+A bank's 119 mA allows at most 17.5 / 119 = 0.15 ohm from its bumps to its
+pins. Two parts make that resistance. The via stacks from M8 to M5 have
+about 2.2 ohm each (eight cuts of 11.8 ohm on V5, and eight each on V6 and
+V7), so a bank with one stack per crossing of its M5 pins and the top's M8
+straps needs a few hundred of them to keep this part under 10% of the
+budget. The mesh from the bumps to the stacks takes the rest. It is set by
+M8 and M9, whose 0.4 ohm a square makes a 1.6 um strap 0.25 ohm/um: M9 at
+10.8 um and M8 at 10.8 um with 1.2 um straps gave 3.3% on VSS at the corners
+of the north banks, above the last bump row. The grid is therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Straps
+   * - M9 (vertical)
+     - 1.6 um, one pair every 10.8 um, bump points on them
+   * - M8 (horizontal)
+     - 1.6 um, one pair every 5.4 um
+   * - M5 to M8
+     - a stack at every crossing of an M8 strap with an M5 strap or pin of its
+       rail, eight cut rows (more breaks M6.W.2), about 320 a rail over each bank
+
+The top's drop is judged with each partition's current spread over the stacks
+that land on its pins (``scripts/ir_partitions.py``). On the routed top of
+run r09 with the grid rebuilt this way it read 1.18% on VDD and 2.07% on VSS,
+against 2.10% and 3.29% with M8 at 10.8 um.
+
+Sign-off's own drop check attaches each partition's whole current to one
+point of every supply strap, the point nearest the partition's centre, so its
+figure is mostly the partition's own 0.12 um M5 strap between that point and
+the nearest stack (3.9 ohm/um). That part belongs to the partition's own
+check, which reads 0.36% on the bank, and sign-off's top figure stays open as
+a tool limitation (7.6% on VDD in r09, 5.2% with M8 at 5.4 um).
 
 
 Partition port budgets

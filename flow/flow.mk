@@ -77,8 +77,17 @@ REPAIR_CORNERS := $(if $(filter tbuf,$(LEVEL)),TIMING_CORNERS=FF)
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,6_route,$(REPAIR_CORNERS) $(OPENROAD) flow/route.tcl)
 
+# The top's ECO repairs hold at the fast corner and then hold and slew at the slow one, a session each
+ifeq ($(LEVEL),tbuf)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,7_eco,TIMING_CORNERS=FF ECO_OUTPUT=7_eco $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb
+	$(call run_stage,7_eco_slow,TIMING_CORNERS=SS ECO_INPUT=7_eco $(OPENROAD) flow/eco.tcl)
+else
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
-	$(call run_stage,7_eco,$(REPAIR_CORNERS) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+endif
 
 # Stream the routed layout with the cells' own GDS
 # The technology file is made in the DEF's folder, because KLayout finds its LEFs from there.

@@ -75,17 +75,15 @@ set_output_delay {*}$core_edge -max 555 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # AXI4-Lite
-# The interface counts from the mean arrival of clk_axi at the AXI registers, whose clock leaves
-# the chip as axi_clk from the same mux.
-set axi_edge [at_mean_arrival clk_axi]
+# The AXI master is clocked by axi_clk, so the interface counts from the forwarded clock at that pin.
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* \
     s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready \
     s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
-set_input_delay {*}$axi_edge -max 1100 $axi_inputs
-set_input_delay {*}$axi_edge -min 0 $axi_inputs
-set_output_delay {*}$axi_edge -max 1100 $axi_outputs
-set_output_delay {*}$axi_edge -min 0 $axi_outputs
+set_input_delay -clock clk_axi_out -max 1100 $axi_inputs
+set_input_delay -clock clk_axi_out -min 0 $axi_inputs
+set_output_delay -clock clk_axi_out -max 1100 $axi_outputs
+set_output_delay -clock clk_axi_out -min 0 $axi_outputs
 
 # Asynchronous resets
 # rst_n and s_axi_aresetn reach only the clear pins of two-stage synchronizers, which retime the

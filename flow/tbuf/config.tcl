@@ -25,7 +25,10 @@ set scan_exclude {u_clkgen.u_divider}
 
 # Power grid
 set m5_strap_pitch 5.4
-set m8_strap_pitch 10.8
+# M8 at 5.4 um doubles the via stacks into the partitions' M5 straps. With 1.2 um straps at 10.8 um
+# the drop at the partitions' pins read 3.3% on VSS, with 1.6 um at 5.4 um 2.1% (scripts/ir_partitions.py).
+set m8_strap_pitch 5.4
+set m8_strap_width 1.6
 set m9_strap_pitch 10.8
 
 # Placement

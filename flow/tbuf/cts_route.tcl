@@ -23,6 +23,8 @@ set resolve_insertion_ps [partition_insertion tbuf_resolve]
 set htree_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set htree_tap_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set htree_delay_step_ps 20.0
+set htree_axi_lead_ps 30.0
+set htree_forward_window_ps 5.0
 set htree_divider_masters {u_clkgen.u_divider DFFHQNx2_ASAP7_75t_L u_clkgen.u_axi_mux.u_mux AO22x2_ASAP7_75t_L}
 set htree_cts_options {}
 
@@ -32,7 +34,8 @@ set htree_leaf_step_ps 12.0
 set htree_leaf_percentile 0.9
 set htree_leaf_rounds 5
 set htree_leaf_buffer BUFx8_ASAP7_75t_L
-set htree_leaf_slew_ps 65.0
+# Held at 58 ps, because 65 ps left 4 ingress registers at 60.7 ps at TT once routed (run r09).
+set htree_leaf_slew_ps 58.0
 # An AXI leaf over 70 um of the channel between the bank rows read 98 ps at TT once routed (run r08).
 set htree_axi_leaf_slew_ps 40.0
 set htree_leaf_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

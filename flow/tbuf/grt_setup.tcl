@@ -1,6 +1,6 @@
-# Setup repair of the top on the global-route estimate, at the slow corner alone
+# Setup and slow-corner hold repair of the top on the global-route estimate, at the slow corner alone
 # The route stage runs at the fast corner alone (a two-corner session gives the divided clock a wrong
-# latency), so it repairs only hold. Setup is repaired here first, on the routed estimate: the first
+# latency), so it repairs only hold there. Setup is repaired here first, on the routed estimate: the first
 # routed pass, which repaired setup only on the placement estimate, missed by 106 ps on long nets
 # across the strip (run r06).
 
@@ -33,6 +33,15 @@ report_stage grt_setup_before
 release_test_ports
 repair_design -slew_margin 10 -cap_margin 10
 hold_test_ports
+
+# Repair hold at the slow corner, scan modes included, and then setup
+# The route stage repairs hold at the fast corner only, and the slow corner's misses sit on the AXI scan
+# paths (-13.7 ps at SS once extracted in run r09). Setup comes last, because the hold buffers of the
+# scan modes, timed with test_mode released, took 15 ps of functional setup when repaired after it.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+set_case_analysis 0 [get_ports scan_en]
+repair_scan_mode_hold
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 global_route -start_incremental
 detailed_placement

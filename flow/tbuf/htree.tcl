@@ -83,14 +83,19 @@ set south_bank [[$block findInst u_bank2] getBBox]
 set channel_y [ord::dbu_to_microns [expr {([$south_bank yMax] + [$north_bank yMin]) / 2}]]
 set pin_x [ord::dbu_to_microns $pin_x]
 
-# Place the root at the clk pin and a bar end between each pair of bank taps
-# The trunk runs north from the root over resolve to the channel, and the bar runs west and east
-# along the channel to the two bar ends.
+# Place the root at the clk pin, the bar driver beside it and a bar end between each pair of bank taps
+# The bar runs north from its driver over resolve to the channel, and then west and east along the
+# channel to the two bar ends. Its driver has no other load and its ends stand at the same distance
+# from the trunk, so that the two arms are alike once routed. With the bar on the trunk net, its
+# Steiner tree with the strip's taps left the west arm 20 ps behind the east one at SS (run r09).
+# The driver stays in the strip, since resolve covers the channel's centre.
 set root [htree_buffer htree_root $htree_root_buffer $pin_x [expr {$core_y + 0.54}]]
+set bar [htree_buffer htree_bar $htree_tap_buffer $pin_x [expr {$core_y + 2.16}]]
 set west_x [lindex [pin_location [lindex [dict get $taps west] 0]] 0]
 set east_x [lindex [pin_location [lindex [dict get $taps east] 0]] 0]
-set west [htree_buffer htree_west $htree_tap_buffer $west_x [expr {$channel_y - 0.27}]]
-set east [htree_buffer htree_east $htree_tap_buffer $east_x [expr {$channel_y - 0.27}]]
+set arm [expr {($east_x - $west_x) / 2.0}]
+set west [htree_buffer htree_west $htree_tap_buffer [expr {$pin_x - $arm}] [expr {$channel_y - 0.27}]]
+set east [htree_buffer htree_east $htree_tap_buffer [expr {$pin_x + $arm}] [expr {$channel_y - 0.27}]]
 
 # Place the resolve, logic and divider taps in the strip
 lassign [pin_location [lindex [dict get $taps resolve] 0]] resolve_x resolve_y
@@ -104,10 +109,11 @@ lassign [pin_location [lindex [dict get $taps divider] 0]] divider_x divider_y
 set divider [htree_buffer htree_divider $htree_divider_buffer $divider_x $divider_y]
 
 # Wire the trunk and the taps
-set trunk [htree_net htree_trunk $root [list [$west findITerm A] [$east findITerm A] \
+set trunk [htree_net htree_trunk $root [list [$bar findITerm A] \
     [$resolve findITerm A] [$logic findITerm A] [$logic_west findITerm A] [$logic_east findITerm A] \
     [$divider findITerm A]]]
 [$root findITerm A] connect $clock_net
+htree_net htree_bar $bar [list [$west findITerm A] [$east findITerm A]]
 htree_net htree_tap_west $west [dict get $taps west]
 htree_net htree_tap_east $east [dict get $taps east]
 htree_net htree_tap_resolve $resolve [dict get $taps resolve]
@@ -329,7 +335,15 @@ proc size_for_tap {inst masters tap_pins tap target} {
 set delays [dict create]
 
 # Add delay buffers ahead of the early taps, against the latest tap as built
+# The AXI registers hang below the divider, the clock mux and a tree across the strip and the channel,
+# and came 72 ps after the core registers (555 against 483 ps at SS in run r09), later than the divider
+# branch can be made early. The core taps are then held back too, until the AXI registers' mean lies
+# a lead after theirs, inside the core registers' spread.
 set latest [tcl::mathfunc::max {*}[dict values [tap_arrivals $tap_pins 1]]]
+set axi_mean [mean_register_arrival clk_axi]
+puts [format "H-tree: taps up to %.1f ps, AXI registers at %.1f ps, lead %.1f ps" $latest $axi_mean $htree_axi_lead_ps]
+set latest [expr {max($latest, $axi_mean - $htree_axi_lead_ps)}]
+set target $latest
 for {set round 0} {$round < 4} {incr round} {
     set arrivals [tap_arrivals $tap_pins 1]
     puts "H-tree delay round $round: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
@@ -354,7 +368,7 @@ for {set round 0} {$round < 4} {incr round} {
 # Size the delay and tap buffers of each early tap
 for {set round 0} {$round < 2} {incr round} {
     set arrivals [tap_arrivals $tap_pins 1]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set latest [expr {max($target, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
     puts "H-tree sizing round $round: [dict map {tap arrival} $arrivals {format %.1f $arrival}]"
     dict for {tap arrival} $arrivals {
         if {$latest - $arrival <= $htree_balance_ps} {
@@ -375,6 +389,32 @@ pad_clock_net htree_tap_divider clk_axi [mean_register_arrival clk] htree_divide
 detailed_placement
 estimate_parasitics -placement
 
+# Bring the forwarded clock to the pin with the AXI registers
+# The AXI master's budgets count from the clock at the axi_clk pin, so its edge there must meet the
+# AXI registers' mean arrival for the input and output hold to need no delay chains. The port
+# buffer takes delay buffers ahead of it while the pin is early.
+proc forwarded_arrival {} {
+    set net [[[ord::get_db_block] findBTerm axi_clk] getNet]
+    return [late_arrival [sta_pin [$net getFirstOutput]]]
+}
+set axi_mean [mean_register_arrival clk_axi]
+set port_buffer [[[[$block findBTerm axi_clk] getNet] getFirstOutput] getInst]
+for {set count 0} {$count < 10} {incr count} {
+    estimate_parasitics -placement
+    set arrival [forwarded_arrival]
+    if {$arrival >= $axi_mean - $htree_forward_window_ps} {
+        break
+    }
+    lassign [pin_location [$port_buffer findITerm A]] x y
+    set name htree_forward_$count
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [sta_pin [$port_buffer findITerm A]]] \
+        -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name $name
+}
+puts [format "Forwarded clock: axi_clk driven at %.1f ps after %d buffers, AXI registers at %.1f ps" \
+    [forwarded_arrival] $count $axi_mean]
+detailed_placement
+estimate_parasitics -placement
+
 # Report the taps
 set report [open $report_dir/htree.rpt w]
 set below [tap_arrivals $tap_pins 1]
@@ -383,5 +423,6 @@ dict for {tap arrival} [tap_arrivals $tap_pins] {
 }
 puts $report [format "clk registers     %7.1f ps" [mean_register_arrival clk]]
 puts $report [format "clk_axi registers %7.1f ps" [mean_register_arrival clk_axi]]
+puts $report [format "axi_clk driver    %7.1f ps" [forwarded_arrival]]
 close $report
 puts [exec cat $report_dir/htree.rpt]

@@ -47,6 +47,7 @@ check-floorplan: build/tbuf_bank/4_place.odb build/tbuf_resolve/4_place.odb
 ci: signoff-function
 	$(MAKE) xsim
 	$(MAKE) xsim-fault
+	$(MAKE) sim-reads-fault
 	$(MAKE) place LEVEL=tbuf_bank
 	$(MAKE) place LEVEL=tbuf_resolve
 	$(MAKE) synth LEVEL=tbuf

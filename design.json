@@ -58,7 +58,8 @@
       "+test=reset_sweep +seed=8",
       "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random_a +seed=11",
-      "+test=random_b +seed=12"
+      "+test=random_b +seed=12",
+      "+test=ranking +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,6 +2,7 @@
 """Tomtit-TBUF testbench vectors"""
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -9,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tbuf_ref import (CLEAR_COLOR, DEPTH_MAX, DEPTH_TOL, SLOTS, STATUS, TILE_COUNT, TILE_WIDTH, Beat,
-                      Fragment, TileBuffer, empty_pixel, expected_tile, merge)
+                      Fragment, TileBuffer, empty_pixel, expected_tile, lane_reads, merge, resolve_pixel)
 
 # script operations, one 128-bit word each: {op[7:0], a[23:0], b[31:0], c[31:0], d[31:0]}
 END = 0x00
@@ -79,6 +80,7 @@ class Run:
         self.send_limit = 0
         self.pending = []
         self.tile_count = 0
+        self.count_reads = False
 
     # script words
     def op(self, code, a=0, b=0, c=0, d=0):
@@ -232,6 +234,13 @@ class Run:
             handle.write("// {op[7:0], a[23:0], b[31:0], c[31:0], d[31:0]} per step\n")
             for code, a, b, c, d in header + self.ops:
                 handle.write(f"{code:02x}{a:06x}{b:08x}{c:08x}{d:08x}\n")
+
+        if self.count_reads:
+            with open(os.path.join(directory, f"{self.name}.reads.hex"), "w") as handle:
+                handle.write(comment)
+                handle.write("// read cycles of each slot SRAM of lane L = {x[1:0], y[0]}, lane 0 first\n")
+                for count in lane_reads(self.beats):
+                    handle.write(f"{count:08x}\n")
         return len(self.beats), len(blocks)
 
 
@@ -614,6 +623,138 @@ def compare_tile(rng, tolerance, slots):
     return beats
 
 
+# replacement ranking: every popcount order that a full pixel can meet
+def full_orders(slots):
+    """Popcounts of the slots after step 4 when no slot is empty, in every order.
+
+    The masks are disjoint and the fragment keeps at least one sample, so they add up to at most 7.
+    """
+    return [counts for counts in itertools.product(range(1, 9), repeat=slots) if sum(counts) < 8]
+
+
+class MaskDeck:
+    """Masks of one size in a shuffled cycle, so that repeated cases see different samples."""
+
+    def __init__(self, rng, size):
+        self.random = rng
+        self.masks = [list(mask) for mask in itertools.combinations(range(8), size)]
+        self.queue = []
+
+    def draw(self, free):
+        for _ in range(2):
+            for index, mask in enumerate(self.queue):
+                if set(mask) <= free:
+                    return self.queue.pop(index)
+            self.queue += self.random.sample(self.masks, len(self.masks))
+        raise ValueError("no mask fits the free samples")
+
+
+def ranking_probe(rng, x, y, counts, front, clear_color, decks):
+    """Slots filled in index order, then a fragment of a new color at depth D that replaces one.
+
+    Slot s keeps counts[s] samples after step 4 and lies in front of the fragment when front[s] is
+    set. Slots behind may also hold spare samples that the fragment takes, which changes the mask
+    that their behind count sees but not their popcount after step 4. Every slot takes its mask
+    from a deck of its own for each order and side, larger masks first.
+    """
+    slots = len(counts)
+    free = set(range(8))
+    remain = [None] * slots
+    for slot in sorted(range(slots), key=lambda slot: -counts[slot]):
+        key = (slot, counts, front[slot])
+        deck = decks.setdefault(key, MaskDeck(rng, counts[slot]))
+        remain[slot] = deck.draw(free)
+        free -= set(remain[slot])
+    samples = rng.sample(sorted(free), len(free))
+    lost = [[] for _ in range(slots)]
+    kept = [samples.pop()]
+    behind = [slot for slot in range(slots) if not front[slot]]
+    for sample in samples:
+        roll = rng.random()
+        if roll < 0.5 and behind:
+            lost[rng.choice(behind)].append(sample)
+        elif roll < 0.7:
+            kept.append(sample)
+    hidden = 0
+    if rng.random() < 0.3 and any(front):
+        hidden = 1 << rng.choice(remain[rng.choice([slot for slot in range(slots) if front[slot]])])
+
+    # depths on both sides of D, with ties in front
+    depth = rng.randrange(0x1000, DEPTH_MAX - 0x1000)
+    colors = []
+    while len(colors) < slots + 1:
+        color = rng.getrandbits(32)
+        if color not in colors:
+            colors.append(color)
+    fragments = []
+    for slot in range(slots):
+        step = rng.choice([0, 1, rng.randrange(2, 0x1000)])
+        slot_depth = depth - step if front[slot] else depth + max(step, 1)
+        cover = sum(1 << sample for sample in remain[slot] + lost[slot])
+        fragments.append(Fragment(x, y, colors[slot], slot_depth, cover))
+    mask = sum(1 << sample for sample in kept + [sample for samples in lost for sample in samples])
+    probe = Fragment(x, y, colors[slots], depth, mask | hidden)
+    fragments.append(probe)
+
+    # the probe must replace the lowest one-sample slot, and any other choice must show in the pixel
+    pixel = empty_pixel(slots)
+    for fragment in fragments[:-1]:
+        pixel = merge(pixel, fragment, 0)
+    assert [slot[2] for slot in pixel] == [fragment.cover for fragment in fragments[:-1]]
+    after = merge(pixel, probe, 0)
+    victim = counts.index(1)
+    assert after[victim] == (probe.color, probe.depth, mask), (counts, front, after)
+    result = resolve_pixel(after, clear_color)
+    for other in range(slots):
+        if other == victim:
+            continue
+        wrong = list(after)
+        wrong[victim] = (colors[victim], fragments[victim].depth, sum(1 << sample for sample in remain[victim]))
+        wrong[other] = (probe.color, probe.depth, mask)
+        if resolve_pixel(wrong, clear_color) == result:
+            return ranking_probe(rng, x, y, counts, front, clear_color, decks)
+    return fragments
+
+
+def ranking_tiles(rng, slots, clear_color):
+    """Every full order with every slot in front or behind, on every lane, one probe to a pixel.
+
+    The orders whose first slot holds two or more samples run twice with other masks, because a
+    slot of two samples counted as one takes the victim's place only when every slot before it
+    holds two or more. Each beat carries one fragment for every lane.
+    """
+    patterns = list(itertools.product([True, False], repeat=slots))
+    orders = full_orders(slots)
+    orders += [counts for counts in orders if counts[0] > 1]
+    cases = [(counts, front) for counts in orders for front in patterns]
+    tiles = -(-len(cases) // 128)
+    per_tile = -(-len(cases) // tiles)
+    lanes = []
+    decks = []
+    for lane in range(8):
+        order = list(cases)
+        rng.shuffle(order)
+        lanes.append(order)
+        decks.append({})
+    result = []
+    for first in range(0, len(cases), per_tile):
+        streams = []
+        for lane in range(8):
+            pixels = [(4 * column + (lane >> 1), 2 * row + (lane & 1)) for row in range(16) for column in range(8)]
+            rng.shuffle(pixels)
+            probes = [ranking_probe(rng, x, y, counts, front, clear_color, decks[lane])
+                      for (x, y), (counts, front) in zip(pixels, lanes[lane][first:first + per_tile])]
+            streams.append(probe_stream(rng, probes))
+        beats = []
+        for index in range(max(len(stream) for stream in streams)):
+            fragments = [stream[index] if index < len(stream) and stream[index] else empty_fragment(rng)
+                         for stream in streams]
+            rng.shuffle(fragments)
+            beats.append(Beat(fragments))
+        result.append(beats)
+    return result
+
+
 def check_differs(run, tile, alternatives):
     """Make sure a tile's result shows which register values it took."""
     clear_color, tolerance = tile.variants[0]
@@ -632,6 +773,7 @@ def check_differs(run, tile, alternatives):
 # runs
 def run_workload(slots):
     run = Run("workload", 1, "", slots)
+    run.count_reads = True
     palette = Palette(run.random, colors=5, depth_spread=256)
     run.release(16, 8)
     run.write(CLEAR_COLOR, 0x20406080)
@@ -1189,6 +1331,24 @@ def run_random(name, seed, bench_seed, slots, extra_tiles):
     return run
 
 
+def run_ranking(slots):
+    run = Run("ranking", 13, "+seed=13", slots)
+    rng = run.random
+    clear_color = rng.getrandbits(32)
+    run.release(16, 8)
+    run.write(CLEAR_COLOR, clear_color)
+    run.write(DEPTH_TOL, 0)
+    tiles = [run.tile(beats) for beats in ranking_tiles(rng, slots, clear_color)]
+    run.px_mode(PX_HIGH)
+    run.send(tiles[-1])
+    for tile in tiles:
+        run.wait_tile(tile)
+    run.idle(10)
+    run.read(TILE_COUNT)
+    run.end(completed=len(tiles))
+    return run
+
+
 # extra tiles of the random runs: kind, tolerance, px_ready percentage
 EXTRA_A = [("stress", 0, 100), ("stress", 0x9, 100), ("stress", DEPTH_MAX, 70), ("compare", 0x5B, 100),
            ("compare", 0x2C93E1, 100), ("compare", 0x3, 80)]
@@ -1209,6 +1369,7 @@ def all_runs(slots):
         run_random_start(slots),
         run_random("random_a", 11, 11, slots, EXTRA_A),
         run_random("random_b", 12, 12, slots, EXTRA_B),
+        run_ranking(slots),
     ]
 
 

@@ -165,6 +165,20 @@ def expected_tile(beats, clear_color, tolerance, slots=SLOTS):
     return resolve_tile(merge_tile(beats, tolerance, slots), clear_color)
 
 
+def lane_reads(beats):
+    """Read cycles of the slot SRAMs of each lane over beats whose tiles are all resolved.
+
+    A fragment reads its word once, and a resolve reads each of the 128 words of every lane once.
+    """
+    reads = [0] * 8
+    for beat in beats:
+        for fragment in beat.live():
+            reads[lane_of(fragment.x, fragment.y)] += 1
+        if beat.eot:
+            reads = [count + PIXELS // 8 for count in reads]
+    return reads
+
+
 class TileBuffer:
     """Transaction-level model of the tile buffer as seen at its ports."""
 
@@ -332,6 +346,7 @@ def selftest():
     check("conflict-free beat", dispatch_cycles(quads), 1)
     column = Beat([Fragment(0, 2 * i, 1, 1, 1) for i in range(8)])
     check("one-lane beat", dispatch_cycles(column), 8)
+    check("lane reads", lane_reads([quads, Beat([None] * 8, eot=True)]), [129] * 8)
 
     # fragment packing
     fragment = Fragment(17, 29, 0xDEADBEEF, 0x123456, 0xA5)

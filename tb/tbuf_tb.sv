@@ -3,7 +3,7 @@
 
 module tbuf_tb;
 
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_BEATS = 8192;
   localparam int MAX_TILES = 64;
   localparam int MAX_BLOCKS = 64;
   localparam int MAX_STEPS = 1024;

@@ -735,10 +735,11 @@ the core.
 Clock tree
 ==========
 
-The H-tree is scripted on M6 and M7. A trunk runs north from the ``clk`` pin
-to the centre of the inter-row channel, over the resolve column. The H bar
-runs west and east in the channel, and each bar end drives the taps of the
-two banks in its column. The resolve tap and the tap of the top's logic are
+The H-tree is scripted on M6 and M7. The bar has a driver of its own beside
+the root at the ``clk`` pin, with no other load. Its net runs north over the
+resolve column to the inter-row channel and then west and east to two bar
+ends at equal distances, and each bar end drives the taps of the two banks in
+its column, so that the two arms are alike once routed. The resolve tap and the tap of the top's logic are
 delay-matched branches of the same tree. The top's logic has three taps,
 one for each third of the strip, because a single tap in the middle left the
 registers at the ends of the strip 120 ps behind those near it. Each
@@ -754,10 +755,15 @@ gates against the free ones, so the script then balances the leaves of each
 logic tap. A leaf whose registers arrive more than 12 ps ahead of the tap's
 90th percentile gets a copy of its driver ahead of its registers, and a leaf
 with more than 65 ps of clock slew at SS gets a stronger driver or is split
-in two. Finally the taps are balanced with delay buffers and sizing, each by
-its arrival plus the insertion below it, which for a partition is the
-insertion of its routed database. The tree nets of the top route on M6 and
-M7.
+in two (58 ps). Finally the taps are balanced with delay buffers and sizing,
+each by its arrival plus the insertion below it, which for a partition is the
+insertion of its routed and extracted database
+(``scripts/partition_insertion.tcl`` writes it beside the partition's views).
+Every partition pads its own root to the same insertion, the bank's, so the
+taps also arrive together at the partitions' clock pins. The target of the
+taps is the later of the latest tap and the AXI registers' mean arrival less
+30 ps, so that the AXI registers land inside the core registers' spread. The
+tree nets of the top route on M6 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -795,8 +801,15 @@ edges gave the AXI registers 810 ps of insertion at SS. Its
 clock-to-output (about 94 ps), the mux (about 45 ps) and the AXI registers'
 own tree (about 85 ps) add 224 ps, so the branch is taken at about
 550 - 224 = 326 ps and the AXI registers land near the common 550 ps (R8).
-The H-tree script reports the tap spread and the difference between the
-``clk`` and ``clk_axi`` arrivals.
+In practice the AXI tree below the mux is longer than that (the AXI registers
+sit along the strip and in the channel), and they reached 555 ps on the
+estimate in run r09, so the core taps are held back to them instead. The
+``axi_clk`` port buffer then takes delay buffers until the forwarded clock
+reaches the pin no earlier than the AXI registers' mean arrival, because the
+AXI master's budgets count from that pin. The H-tree script reports the tap
+arrivals, the ``clk`` and ``clk_axi`` register arrivals and the ``axi_clk``
+driver, and ``make tap-spread`` reports them at SS, TT and FF on the final
+database.
 
 Hold across partition boundaries is fixed inside the receiving partition, at
 its input registers, so that the top's hold buffers stay under 10% of its

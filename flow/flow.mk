@@ -85,7 +85,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_LATE) $(SDC_F
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco.odb
 	$(call run_stage,7_eco_slow,TIMING_CORNERS=SS ECO_INPUT=7_eco $(OPENROAD) flow/eco.tcl)
 else
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_vt.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 endif
 

@@ -70,12 +70,17 @@ proc hook_route_repair {} {
     hold_test_ports
 }
 
-# Port reference of the hold ECO
-# Read ahead of the SPEF, the SDC took the registers' mean clock arrival without wire parasitics, and
-# the ECO then repaired the ingress inputs against a reference 18 ps later than the extracted one
-# (sign-off hold -12.9 ps on frag_data at FF).
-set eco_parasitics_first 1
+# Setup ECO by threshold voltage at the slow corner
+# On the global-route estimate the tile copies of the registers in the channel still missed by 5.5 ps
+# after setup repair, behind 90 ps of clock skew from the strip's state register, so the slow session
+# of the ECO moves the cells of the paths under the margin one Vt down before its hold repair.
+set eco_setup_margin_ps 5.0
+source flow/eco_vt.tcl
 
 proc hook_eco_repair {} {
+    set loaded [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : $::corners}]
+    if {$::setup_corner in $loaded} {
+        swap_vt_on_setup_paths $::eco_setup_margin_ps 4
+    }
     repair_scan_mode_hold
 }

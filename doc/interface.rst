@@ -577,12 +577,18 @@ The fragment and pixel link delays count from the mean clock arrival at the
 block's port registers. Shader export and the memory write path are clocked
 from the same core clock tree and share that arrival, so the clock insertion
 inside the block does not reduce these budgets. The port registers are
-placed within 30 ps of the mean arrival. The AXI4-Lite delays count from
-the mean arrival of ``clk_axi`` at the AXI registers. ``axi_clk`` is that
-clock forwarded, and the AXI master outside is clocked by it, so its
-insertion from the divider to the pin must be balanced to the registers'
-arrival. The resets are asynchronous inputs: each is bounded by a maximum
-delay of one period of its clock and has no hold check.
+placed within 30 ps of the mean arrival.
+
+The AXI4-Lite delays count from the rising edge of ``axi_clk`` at its pin,
+because the AXI master is clocked by that pin. The master sees an ordinary
+synchronous slave on its clock. It may launch an input up to 1,100 ps after
+an ``axi_clk`` edge at the pin and must hold it for 0 ps after that edge.
+The outputs change no earlier than the edge and settle within 1,100 ps of
+it. Inside the block
+the forwarded clock reaches the pin no earlier than the AXI registers' mean
+arrival (the port buffer is delayed until it does), so neither direction
+needs a hold delay chain. The resets are asynchronous inputs: each is bounded
+by a maximum delay of one period of its clock and has no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +607,7 @@ delay of one period of its clock and has no hold check.
      -
      - 0 to 555 ps
    * - ``s_axi_*``
-     - ``clk_axi``, mean arrival
+     - ``axi_clk`` at its pin
      - 0 to 1,100 ps
      - 0 to 1,100 ps
    * - ``test_mode``, ``scan_en``, ``scan_in``
@@ -616,8 +622,8 @@ delay of one period of its clock and has no hold check.
      - asynchronous
      - at most one period
      -
-   * - every port in scan shift
-     - ``clk`` at 10 ns
+   * - every port in scan shift and capture
+     - ``clk`` at 10 ns, mean arrival
      - 0 to 3.0 ns
      - 0 to 3.0 ns
 

@@ -113,7 +113,8 @@ set trunk [htree_net htree_trunk $root [list [$bar findITerm A] \
     [$resolve findITerm A] [$logic findITerm A] [$logic_west findITerm A] [$logic_east findITerm A] \
     [$divider findITerm A]]]
 [$root findITerm A] connect $clock_net
-htree_net htree_bar $bar [list [$west findITerm A] [$east findITerm A]]
+# The bar's net must not share its driver's name: the SPEF would read its nodes as that instance's pins.
+htree_net htree_arms $bar [list [$west findITerm A] [$east findITerm A]]
 htree_net htree_tap_west $west [dict get $taps west]
 htree_net htree_tap_east $east [dict get $taps east]
 htree_net htree_tap_resolve $resolve [dict get $taps resolve]

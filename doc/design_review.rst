@@ -111,11 +111,12 @@ Review of the plan
        3.9 to 6.7%, against 2.2% for the top and 3% in total.
      - The drop is split into 2.5% for the top and 0.5% for each partition.
        Each bump is modelled as several points on the M9 straps under its
-       pad, bumps are closer over the SRAM rows, and the vias are sized for
-       3 mW a macro.
-     - fixed
-     - top-level ``ir`` check with the bump sources, run as soon as one bank
-       is placed
+       pad, and the M8 straps and via stacks into the partitions are derived
+       from each bank's 119 mA (Tomtit-TBUF design plan, section Power).
+     - fixed in the grid; sign-off's top figure open (tool limitation)
+     - the partitions' ``ir`` check (r10), and the top's drop at the
+       partitions' pins (``make ir-partitions``, r11), since sign-off's top
+       ``ir`` attaches each partition's current to one point of each strap
    * - R8
      - medium
      - With the divider balanced as an ordinary sink, ``clk_axi`` reached the
@@ -125,8 +126,8 @@ Review of the plan
        registers land near the common 550 ps. The difference between the
        ``clk`` and ``clk_axi`` arrivals is reported.
      - fixed
-     - insertion and tap-spread report of the H-tree script on the routed
-       top
+     - the H-tree script's report and ``make tap-spread`` on the routed top
+       (r11), and flat timing's insertion and skew figures
    * - R9
      - medium
      - A loop budget of 950 ps of logic left 9 ps for OCV after a 94 ps
@@ -210,10 +211,10 @@ Faults found later
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, ``clk`` at 10 ns) is
        added, and its hold is checked at both corners with extracted
        parasitics.
-     - built in flat timing (``flow/sdc/tbuf.capture.sdc``), since the
-       locked limits time func and shift alone; hold is met at FF and
-       missed by 11.6 ps at SS, which stays open
-     - ``make flat-timing``, mode capture, and ``flat-timing-capture-fault``
+     - fixed
+     - sign-off's capture mode (``flow/sdc/tbuf.capture.sdc``) at SS and FF
+       with extracted parasitics (r11), flat timing in capture, and
+       ``flat-timing-capture-fault``
    * - R15
      - medium
      - After a core reset alone, shader export went on sending the rest of

@@ -54,26 +54,31 @@ hold_test_ports
 # Clear the fill around each new buffer
 # Only nearby fill is removed, because remove_fillers followed by filler_placement took over half an
 # hour on the bank, most of it in creating the fill instances again.
-set block [ord::get_db_block]
-set margin [ord::microns_to_dbu 2.0]
-set cleared 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] != "PLACED" || [info exists was_placed([$inst getName])]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-        if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+proc clear_fill_near_new_cells {margin_um} {
+    set block [ord::get_db_block]
+    set margin [ord::microns_to_dbu $margin_um]
+    set cleared 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] != "PLACED" || [info exists ::was_placed([$inst getName])]} {
             continue
         }
-        set fill [$other getBBox]
-        if {[$fill xMax] > [$box xMin] - $margin && [$fill xMin] < [$box xMax] + $margin
-            && [$fill yMax] > [$box yMin] - $margin && [$fill yMin] < [$box yMax] + $margin} {
-            odb::dbInst_destroy $other
-            incr cleared
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+                continue
+            }
+            set fill [$other getBBox]
+            if {[$fill xMax] > [$box xMin] - $margin && [$fill xMin] < [$box xMax] + $margin
+                && [$fill yMax] > [$box yMin] - $margin && [$fill yMin] < [$box yMax] + $margin} {
+                odb::dbInst_destroy $other
+                incr cleared
+            }
         }
     }
+    return $cleared
 }
+set block [ord::get_db_block]
+set cleared [clear_fill_near_new_cells 2.0]
 puts "ECO: $cleared fill cells cleared"
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -117,7 +122,17 @@ if {[llength $changed] > 0} {
     # The cells are unlocked only after the incremental route, which would otherwise take each of
     # them for a moved cell and route every net again.
     global_route -start_incremental
-    detailed_placement
+    # A buffer that the slew repair drops on a long wire over a partition has no free site within the
+    # cleared fill (DPL-0036 in the top's slow session), so the fill is cleared wider until it fits.
+    foreach margin {10.0 30.0 0} {
+        if {![catch {detailed_placement} message]} {
+            break
+        }
+        if {$margin == 0} {
+            error $message
+        }
+        puts "ECO: placement failed, [clear_fill_near_new_cells $margin] fill cells cleared within $margin um"
+    }
     foreach net $changed {
         if {[$net getWire] != "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -34,6 +34,7 @@ foreach net [[ord::get_db_block] getNets] {
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] == "PLACED"} {
         set was_placed([$inst getName]) 1
+        set master_before([$inst getName]) [$inst getMaster]
     }
 }
 unset_case_analysis [get_ports scan_en]
@@ -48,8 +49,32 @@ run_hook eco_repair
 # with RSZ-0074 on the global routes of a net that the hold repair has split.
 estimate_parasitics -placement
 release_test_ports
+# The estimate reads long wires short, so a session may ask for a wider margin (ECO_SLEW_MARGIN_PCT).
+if {[info exists ::env(ECO_SLEW_MARGIN_PCT)]} {
+    set eco_slew_margin_pct $::env(ECO_SLEW_MARGIN_PCT)
+}
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 hold_test_ports
+
+# Treat a cell that a repair resized to another width as new
+# It is placed again with the new buffers and its nets are routed again, because a wider cell left in
+# place overlapped the fill beside it and its moved pin lost its wire (the top's slow session).
+set resized_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) == [$inst getMaster]} {
+        continue
+    }
+    if {[$master_before($name) getWidth] != [[$inst getMaster] getWidth]} {
+        unset was_placed($name)
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL"} {
+                lappend resized_nets [$iterm getNet]
+            }
+        }
+    }
+}
+puts "ECO: [llength [lsort -unique $resized_nets]] nets of resized cells"
 
 # Clear the fill around each new buffer
 # Only nearby fill is removed, because remove_fillers followed by filler_placement took over half an
@@ -93,6 +118,11 @@ set changed {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+        lappend changed $net
+    }
+}
+foreach net [lsort -unique $resized_nets] {
+    if {[lsearch -exact $changed $net] < 0} {
         lappend changed $net
     }
 }

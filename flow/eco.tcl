@@ -82,25 +82,31 @@ puts "ECO: [llength [lsort -unique $resized_nets]] nets of resized cells"
 proc clear_fill_near_new_cells {margin_um} {
     set block [ord::get_db_block]
     set margin [ord::microns_to_dbu $margin_um]
-    set cleared 0
+    set boxes {}
+    set fills {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] != "PLACED" || [info exists ::was_placed([$inst getName])]} {
-            continue
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            lappend fills $inst
+        } elseif {[$inst getPlacementStatus] == "PLACED" && ![info exists ::was_placed([$inst getName])]} {
+            lappend boxes [$inst getBBox]
         }
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
-                continue
-            }
-            set fill [$other getBBox]
+    }
+    # Collect first and destroy afterwards, since a destroyed instance must not be visited again.
+    set doomed {}
+    foreach other $fills {
+        set fill [$other getBBox]
+        foreach box $boxes {
             if {[$fill xMax] > [$box xMin] - $margin && [$fill xMin] < [$box xMax] + $margin
                 && [$fill yMax] > [$box yMin] - $margin && [$fill yMin] < [$box yMax] + $margin} {
-                odb::dbInst_destroy $other
-                incr cleared
+                lappend doomed $other
+                break
             }
         }
     }
-    return $cleared
+    foreach other $doomed {
+        odb::dbInst_destroy $other
+    }
+    return [llength $doomed]
 }
 set block [ord::get_db_block]
 set cleared [clear_fill_near_new_cells 2.0]

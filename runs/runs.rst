@@ -120,3 +120,12 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - 0 (194 router-rule violations left by the ECO)
      - 2,762 um2 cells, core 53,069 um2
+   * - r10
+     - tbuf_bank, tbuf_resolve
+     - GDS, sign-off and release
+     - bank +8.5, resolve +8.6
+     - 0
+     - bank +3.4, resolve +5.3
+     - 0
+     - clean
+     - bank 2,492 um2 cells, resolve 2,910 um2

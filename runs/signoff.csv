@@ -18,30 +18,30 @@ tbuf,wire_length_um,283556
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256
-tbuf_bank,cell_area_um2,2492.03
+tbuf_bank,cell_area_um2,2492.17
 tbuf_bank,core_area_um2,9247.86
 tbuf_bank,die_area_um2,9469.3
 tbuf_bank,excepted_endpoints,0
 tbuf_bank,exceptions,2
-tbuf_bank,hold_slack_ns,0.003507
+tbuf_bank,hold_slack_ns,0.003397
 tbuf_bank,period_ns,1.111
 tbuf_bank,power_mw,83.6444
-tbuf_bank,setup_slack_ns,0.008517
+tbuf_bank,setup_slack_ns,0.008528
 tbuf_bank,synth_cells,14315
 tbuf_bank,timed_endpoints,12964
-tbuf_bank,wire_length_um,140110
+tbuf_bank,wire_length_um,140113
 tbuf_resolve,bench_fragments_per_cycle,8
 tbuf_resolve,bench_holdoff_cycles,260
 tbuf_resolve,bench_resolve_cycles,256
-tbuf_resolve,cell_area_um2,2897.59
+tbuf_resolve,cell_area_um2,2909.75
 tbuf_resolve,core_area_um2,5370.86
 tbuf_resolve,die_area_um2,5565.83
 tbuf_resolve,excepted_endpoints,0
 tbuf_resolve,exceptions,2
-tbuf_resolve,hold_slack_ns,0.005595
+tbuf_resolve,hold_slack_ns,0.005305
 tbuf_resolve,period_ns,1.111
-tbuf_resolve,power_mw,4.81079
-tbuf_resolve,setup_slack_ns,0.012615
+tbuf_resolve,power_mw,4.82513
+tbuf_resolve,setup_slack_ns,0.008553
 tbuf_resolve,synth_cells,15814
 tbuf_resolve,timed_endpoints,11386
-tbuf_resolve,wire_length_um,90124.7
+tbuf_resolve,wire_length_um,91410.4

@@ -102,4 +102,9 @@ Not clean
   the stopped rebuild's. Later, the bank's Vt ECO procedure moved to
   ``flow/eco_vt.tcl`` unchanged, and the databases were touched in order
   again.
+- The ECO script changed three more times for the top (commits b3df89a,
+  28da917 and 52809d5: wider fill clearing when a new cell finds no site,
+  resized cells placed and routed again, fill collected before it is
+  destroyed). Those changes were not run on the partitions, whose databases
+  were touched in order once more each time.
 - So neither partition comes from one uninterrupted ``make signoff``.

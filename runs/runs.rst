@@ -129,3 +129,12 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - clean
      - bank 2,492 um2 cells, resolve 2,910 um2
+   * - r11
+     - tbuf
+     - ECO not finished; sign-off of the first slow ECO (r11a) to timing
+     - r11a: every slack item met
+     - 0
+     - r11a: met at SS and FF in func, shift and capture
+     - 0
+     - not run (r11a: 2 open nets, 1 overlap)
+     - not recorded

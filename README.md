@@ -18,8 +18,13 @@ top's last complete sign-off is still r09 (scripts of commit f4d93d3), with
 the misses below. The top has been rebuilt on the r10 partitions with the
 closure changes (symmetric H-tree bar, core taps held to the AXI registers,
 AXI budgets against the `axi_clk` pin, capture mode in sign-off, M8 at
-5.4 um, hold at both corners in the route and ECO stages), and its run r11
-is recorded in runs/ once its sign-off is complete. Neither run is one
+5.4 um, hold at both corners in the route and ECO stages). That run, r11,
+did not finish: its slow-corner ECO stage met three faults of the ECO script,
+each fixed, and its last try was still placing fill. Sign-off of its first
+slow-corner ECO met every slack item (func, shift and capture, SS, TT and FF,
+AXI budgets against the pin) and every clock item, and failed on two open
+nets and a cell overlap left by that ECO, on 22 slew pins and on the drop
+(runs/r11_top_closure.rst). Neither run is one
 uninterrupted `make signoff` from an empty folder: stages were restarted
 around fixes of the ECO script, and databases whose inputs changed only in
 ways that do not act on them were marked up to date in stage order

@@ -12,8 +12,15 @@ set_dont_use_cells
 read_constraints $sdc_file
 set_parasitics
 
-# Place globally, timing driven
-global_placement -timing_driven -density $place_density
+# Place globally, timing driven unless the level sets place_timing_driven to 0
+if {![info exists place_timing_driven]} {
+    set place_timing_driven 1
+}
+if {$place_timing_driven} {
+    global_placement -timing_driven -density $place_density
+} else {
+    global_placement -density $place_density
+}
 
 # Stitch scan chains by location
 source flow/scan_stitch.tcl

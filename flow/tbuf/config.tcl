@@ -39,4 +39,9 @@ set m9_strap_pitch 10.8
 # The top stitches only its own two chains, because the partitions bring theirs to scan_in[9:0].
 set scan_chains {10 11}
 set place_density 0.50
+# The top places by wirelength alone. Timing driven, its placement followed sub-picosecond differences
+# in the partitions' timing views: 230.0k um of HPWL on r10's views, 277.6k on r12's (runs r11 and r12),
+# and r12's slow ECO route then did not converge. By wirelength both view sets give the same 222.1k um
+# and the same netlist after the stage's repairs, with setup met at SS on the placement estimate.
+set place_timing_driven 0
 set scan_band_height 5.4

@@ -255,8 +255,8 @@ Power
 
 ``tbuf`` has one supply pair, ``VDD`` and ``VSS``, whose pins are the M9
 straps of its mesh. The M9 straps are 1.6 um wide at a 10.8 um pitch and run
-north to south over the whole die, under an M8 mesh of 1.2 um straps at
-10.8 um. Via stacks through M6 and M7 reach the M5 supply pins of the
+north to south over the whole die, over an M8 mesh of 1.6 um straps, a VDD and
+VSS pair every 5.4 um. Via stacks through M6 and M7 reach the M5 supply pins of the
 partitions and the M5 straps and M1 and M2 rails of the top's own logic.
 
 The grid assumes flip-chip bumps on a regular 20 um pitch with 16 um pads,

@@ -7,6 +7,23 @@ set htree_divider_buffer BUFx12_ASAP7_75t_L
 set htree_balance_ps 4.0
 set clock_insertion_ps 320
 
+# No net may share its name with an instance
+# A SPEF names a net's inner nodes NET:N, which the timer reads as pin N of the instance NET. With the
+# tree's buffers and nets named alike (run r13), every session that read the routed SPEF lost those
+# nodes (STA-1652) and timed the registers below 84 leaf and delay buffers up to 26 ps early at SS.
+proc check_net_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] != "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {$clashes != {}} {
+        utl::error FLW 73 "[llength $clashes] nets share their names with instances: [lrange $clashes 0 9]"
+    }
+}
+
 # Insertion of the routed partitions from their clk pins, at the slow corner
 # Each partition pads its root on the placement estimate, which reads long by an amount of its own, so
 # the taps are balanced with the insertion that scripts/partition_insertion.tcl measures on the routed

@@ -235,7 +235,7 @@ proc balance_leaves {net_name} {
             set name htree_leaf_$::htree_leaf_count
             incr ::htree_leaf_count
             insert_buffer -buffer_cell $cell -load_pins [lmap iterm $registers {sta_pin $iterm}] \
-                -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name $name
+                -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name ${name}_net
             incr changed
         }
         puts [format "Leaf balance %s round %d: %d leaves, %.1f to %.1f ps, target %.1f ps, %d delayed" \
@@ -274,7 +274,7 @@ proc split_leaf {registers} {
         set name htree_split_$::htree_leaf_count
         incr ::htree_leaf_count
         insert_buffer -buffer_cell $::htree_leaf_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
-            -location [list $x $y] -buffer_name $name -net_name $name
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
     }
 }
 
@@ -385,7 +385,7 @@ for {set round 0} {$round < 4} {incr round} {
         lassign [pin_location [$buffer findITerm A]] x y
         set name htree_delay_${tap}_$round
         insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [sta_pin [$buffer findITerm A]]] \
-            -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name $name
+            -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name ${name}_net
         dict lappend delays $tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
         set changed 1
     }
@@ -437,12 +437,13 @@ for {set count 0} {$count < 10} {incr count} {
     lassign [pin_location [$port_buffer findITerm A]] x y
     set name htree_forward_$count
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [sta_pin [$port_buffer findITerm A]]] \
-        -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name $name
+        -location [list $x [expr {$y + 0.27}]] -buffer_name $name -net_name ${name}_net
 }
 puts [format "Forwarded clock: axi_clk driven at %.1f ps after %d buffers, AXI registers at %.1f ps" \
     [forwarded_arrival] $count $axi_mean]
 detailed_placement
 estimate_parasitics -placement
+check_net_names
 
 # Report the taps
 set report [open $report_dir/htree.rpt w]

@@ -334,6 +334,8 @@ if {$eco_output == "final"} {
 if {$violations > 0} {
     utl::warn FLW 71 "the hold repair left $violations routing violations, see $output_drc"
 }
+# The summary times the SPEF read back, since extract_parasitics alone leaves the timer on the estimate.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$eco_output.spef
+read_spef $build_dir/$eco_output.spef
 report_stage $eco_output

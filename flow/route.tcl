@@ -73,6 +73,9 @@ if {$violations > 0} {
 }
 
 # Extract for the hold repair that follows
+# The summary times the SPEF read back: extract_parasitics alone leaves the timer on the estimate, so that
+# the route and ECO summaries repeated the global route's slack (run r13: 192.2 and 5.0 ps at both).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_route.spef
+read_spef $build_dir/6_route.spef
 report_stage route

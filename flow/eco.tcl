@@ -46,25 +46,41 @@ foreach inst [[ord::get_db_block] getInsts] {
         set master_before([$inst getName]) [$inst getMaster]
     }
 }
-unset_case_analysis [get_ports scan_en]
-repair_hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_pct
-set_case_analysis 0 [get_ports scan_en]
-
-run_hook eco_repair
+# A session runs the steps that ECO_STEPS names: hold (hold repair), hook (the level's own repairs),
+# clockleaves (the level's split of clock leaves with a slow edge once extracted), repeaters (the level's
+# repeaters on nets over the slew limit once extracted, alone) and design (slew,
+# capacitance and fanout on the estimate). By default it runs hold, hook and design.
+set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "hold hook design"}]
+if {"hold" in $eco_steps} {
+    unset_case_analysis [get_ports scan_en]
+    repair_hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_pct
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {"hook" in $eco_steps} {
+    run_hook eco_repair
+}
+if {"clockleaves" in $eco_steps} {
+    split_slow_clock_leaves
+}
+if {"repeaters" in $eco_steps} {
+    add_slew_repeaters [expr {[info exists ::env(ECO_REPEATER_MARGIN_PCT)] ? $::env(ECO_REPEATER_MARGIN_PCT) : 0}]
+}
 
 # Repair slew, capacitance and fanout after the last hold repair
 # Hold buffers load the nets that they are put on, so the electrical repair comes last, with the test
 # ports released as in the route stage. It runs on the placement estimate, because the resizer stops
 # with RSZ-0074 on the global routes of a net that the hold repair has split.
-eco_mark "slew repair"
-estimate_parasitics -placement
-release_test_ports
-# The estimate reads long wires short, so a session may ask for a wider margin (ECO_SLEW_MARGIN_PCT).
-if {[info exists ::env(ECO_SLEW_MARGIN_PCT)]} {
-    set eco_slew_margin_pct $::env(ECO_SLEW_MARGIN_PCT)
+if {"design" in $eco_steps} {
+    eco_mark "slew repair"
+    estimate_parasitics -placement
+    release_test_ports
+    # The estimate reads long wires short, so a session may ask for a wider margin (ECO_SLEW_MARGIN_PCT).
+    if {[info exists ::env(ECO_SLEW_MARGIN_PCT)]} {
+        set eco_slew_margin_pct $::env(ECO_SLEW_MARGIN_PCT)
+    }
+    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+    hold_test_ports
 }
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-hold_test_ports
 
 # Treat a cell that a repair resized to another width as new
 # It is placed again with the new buffers and its nets are routed again, because a wider cell left in

@@ -108,15 +108,33 @@ source flow/eco_vt.tcl
 # and the centre of its far loads, which the placement and routing of the ECO then take up.
 set eco_repeater_cell BUFx4_ASAP7_75t_L
 
-proc add_slew_repeaters {} {
+# With a margin, a net also counts when a pin of the top's own cells comes within that share of the
+# cells' 320 ps limit (max_transition of every input pin in the kit's Liberty): the last fast session's
+# changes and the router left lane_depth[94]_reg/D at 357 ps after a slow session (run r13).
+set eco_slew_limit_ps 320.0
+proc add_slew_repeaters {{margin_pct 0}} {
     set block [ord::get_db_block]
     sta::redirect_string_begin
     report_check_types -max_slew -violators -digits 1
     set text [sta::redirect_string_end]
+    set pins [lmap {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {set pin}]
+    if {$margin_pct > 0} {
+        set threshold [expr {$::eco_slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
+        foreach pin [get_pins -hierarchical *] {
+            if {[get_property $pin direction] != "input"
+                || [get_property [get_cells -of_objects $pin] ref_name] in $::hard_blocks} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew != "" && $slew > $threshold} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
     # The database's net is taken from the timer's, since a bus bit's name is escaped in the database
     # (lane_depth\[65\]) and a lookup by the timer's name misses it.
     set nets {}
-    foreach {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    foreach pin [lsort -unique $pins] {
         set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
         if {[llength $net] == 1} {
             set db_net [sta::sta_to_db_net $net]
@@ -168,6 +186,72 @@ proc add_slew_repeaters {} {
     puts "ECO: $count repeaters on nets over the slew limit once extracted"
 }
 set eco_repeater_count 0
+
+# Clock leaves whose registers see a slow clock edge once extracted
+# Two leaves of the tree's split step each carry AXI registers in two groups along the channel between
+# the bank rows, about 130 um apart, with the leaf's BUFx16f between them: routed, their wires gave
+# 83 ps of clock-pin slew at TT against 60 (run r13, 10 pins; 89 ps at SS), while the driver's own
+# output slew was 27 ps. One buffer at the centre of all the registers left them at 93 ps. A leaf with
+# a register clock pin over eco_clock_leaf_slew_ps at SS is split by the side of its driver, and each
+# side whose farthest register lies over eco_clock_leaf_reach_um away gets a buffer at its centre.
+set eco_clock_leaf_slew_ps 55.0
+set eco_clock_leaf_reach_um 20.0
+set eco_clock_leaf_buffer BUFx8_ASAP7_75t_L
+set eco_clock_leaf_count 0
+proc split_slow_clock_leaves {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::hard_blocks} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew == "" || $slew <= $::eco_clock_leaf_slew_ps} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net != "NULL" && [lsearch -exact $nets $db_net] < 0} {
+                lappend nets $db_net
+            }
+        }
+    }
+    set reach [ord::microns_to_dbu $::eco_clock_leaf_reach_um]
+    set count 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set sides [dict create west {} east {}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] != "INPUT"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            dict lappend sides [expr {$x < $dx ? "west" : "east"}] [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+        }
+        dict for {side loads} $sides {
+            if {$loads == {} || [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 3}]] <= $reach} {
+                continue
+            }
+            set x [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]]
+            set y [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]]
+            set name eco_clock_leaf_$::eco_clock_leaf_count
+            insert_buffer -buffer_cell $::eco_clock_leaf_buffer -load_pins [lmap load $loads {sta_pin [lindex $load 0]}] \
+                -location [list $x $y] -buffer_name $name -net_name eco_clock_leaf_net_$::eco_clock_leaf_count
+            incr ::eco_clock_leaf_count
+            set new_net [[lindex $loads 0 0] getNet]
+            $new_net setSigType CLOCK
+            puts [format "ECO: clock leaf %s, %s side: %d registers behind a buffer at (%.1f, %.1f)" \
+                [$net getName] $side [llength $loads] $x $y]
+            incr count
+        }
+    }
+    puts "ECO: $count clock leaf buffers"
+}
 
 proc hook_eco_repair {} {
     set loaded [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : $::corners}]

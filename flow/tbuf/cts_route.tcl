@@ -194,7 +194,9 @@ set eco_repeater_count 0
 # output slew was 27 ps. One buffer at the centre of all the registers left them at 93 ps. A leaf with
 # a register clock pin over eco_clock_leaf_slew_ps at SS is split by the side of its driver, and each
 # side whose farthest register lies over eco_clock_leaf_reach_um away gets a buffer at its centre.
-set eco_clock_leaf_slew_ps 55.0
+# At 55 ps the ingress leaf was split too, its registers at 59.8 ps at TT, and the buffer's delay on
+# the capture side left two fragment inputs 7.5 ps short of hold at FF (run r13c).
+set eco_clock_leaf_slew_ps 62.0
 set eco_clock_leaf_reach_um 20.0
 set eco_clock_leaf_buffer BUFx8_ASAP7_75t_L
 set eco_clock_leaf_count 0

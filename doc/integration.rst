@@ -37,8 +37,10 @@ The instance
 
 The outlines are those of the hand-off LEFs of the existing databases.
 
-*To be filled from the release run: the outline of each level (the SIZE line
-of build/handoff/LEVEL/LEVEL.lef).*
+The hand-off LEFs of run r13c (commit eaabbae) give the outlines as SIZE
+323.298 BY 165.78 (``tbuf``), 136.998 BY 69.12 (``tbuf_bank``) and 39.042 BY
+142.56 (``tbuf_resolve``). No release has been made; these are the figures
+of the last full build, not of a release run.
 
 The origin of ``tbuf`` is its south-west corner. Its pins are on the south
 and west edges, so those edges must face the shader export, the memory write
@@ -123,9 +125,11 @@ memory write path must be clocked from the same clock tree as ``clk``. The
 fragment and pixel budgets count from the mean arrival at the block's port
 registers, so you must balance your own tree to that arrival.
 
-*To be filled from the release run: the mean and the spread of the clk
-arrival at the core registers at SS and FF (the lines "core registers" of
-build/handoff/tbuf/tap_spread_SS.txt and tap_spread_FF.txt).*
+In run r13c (commit eaabbae, ``make tap-spread``) the top's own core
+registers see ``clk`` at 516.6 ps on average at SS (461.8 to 572.7 ps, a
+spread of 110.9 ps) and at 316.4 ps at FF (295.7 to 351.3 ps, 55.6 ps). The
+spread at SS is over the 100 ps that the plan allows in flat timing; it is
+an open item (see the end of these notes).
 
 ``clk_axi`` is ``clk`` divided by two inside the block, and it leaves the
 block on ``axi_clk``. The AXI port budgets count from the forwarded clock at
@@ -135,9 +139,10 @@ your side of the budget. The block brings the ``axi_clk`` edge out at about
 the mean arrival of ``clk_axi`` at its AXI registers, which is what lets the
 hold budget be 0.
 
-*To be filled from the release run: the axi_clk pin arrival, the AXI
-registers' mean arrival and the difference between them at SS, TT and FF
-(build/handoff/tbuf/tap_spread_CORNER.txt).*
+In run r13c the ``axi_clk`` pin sees the edge 7.1 ps after the AXI
+registers' mean arrival at SS (519.0 against 511.9 ps), 3.9 ps after it at TT
+(368.0 against 364.0 ps) and 1.6 ps after it at FF (285.1 against
+283.5 ps).
 
 Every rising edge of ``axi_clk`` follows a rising edge of ``clk``, and the
 paths between the two clocks are timed as single-cycle paths of ``clk``. The
@@ -245,9 +250,11 @@ hand their ports to the top with 30% of the period each (333 ps in func), so
 that the top's wire between two partitions gets 445 ps. You need those
 budgets only if you time a partition on its own views.
 
-*To be filled from the release run: the worst setup and hold slack of the
-ports in each mode at SS and FF (sign-off of tbuf, signoff run
-signoff/tbuf.toml, and flat timing, build/flat_timing/summary.txt).*
+In run r13c sign-off met setup and hold at every port in func, shift and
+capture at SS, TT and FF (worst setup slack of the top +7.1 ps, worst hold
+slack +3.8 ps, partitions timed by their views). Flat timing of the
+three netlists found partition inputs short of their shares by up to 11.2 ps
+at SS and 8.8 ps of hold at FF; those are open items.
 
 
 Power
@@ -293,9 +300,32 @@ bank's row of ten draws 30 mW over 136 x 33.6 um. The kit gives no power
 model for the SRAM, so this figure is an assumption of the project and not a
 characterisation, and the drop inside the banks rests on it.
 
-*To be filled from the release run: the static drop of each level on VDD and
-VSS, and the power of each level (sign-off of each level, signoff run
-signoff/LEVEL.toml).*
+Sign-off itself reads the SRAMs' power from the kit's typical-only Liberty
+model of ``fakeregfile_128x64`` at the workload's activity: 79.8 mW for a
+bank's ten SRAMs (run r13), well above the 3 mW each assumed above, so the
+sign-off drop figures below rest on that model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Power (sign-off workload, TT)
+     - Static drop, VDD / VSS (sign-off)
+   * - ``tbuf_bank``
+     - 83.64 mW
+     - 0.36% / 0.36% against 0.5% (run r13, signed off)
+   * - ``tbuf_resolve``
+     - 4.83 mW
+     - 0.26% / 0.23% against 0.5% (run r13, signed off)
+   * - ``tbuf``
+     - 344.18 mW with the partitions counted at their own runs' power
+     - 5.05% / 4.67% against 2.5% (run r13c): sign-off hangs each partition's
+       whole current on one point of each of its straps, a limitation of the
+       tool that is an open item; ``make ir-partitions``, with the current
+       spread over the via landings on the partitions' pins, reads 1.18% VDD and 2.07% VSS at
+       the partitions' pins.
+
 
 
 Scan and test modes
@@ -314,13 +344,13 @@ restart synchronizer, and the divider itself.
      - Length
    * - 0 to 7
      - bank k on chains 2k and 2k + 1
-     - *To be filled from the release run (make scan-sim LEVEL=tbuf).*
+     - 1,361 flops each (``make scan-sim LEVEL=tbuf``, run r13)
    * - 8 and 9
      - resolve
-     - *To be filled from the release run (make scan-sim LEVEL=tbuf).*
+     - 1,387 flops each (run r13)
    * - 10 and 11
      - the top's own logic
-     - *To be filled from the release run (make scan-sim LEVEL=tbuf).*
+     - 1,654 flops each (run r13)
 
 .. list-table::
    :header-rows: 1

@@ -158,3 +158,40 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 4 on M6 (placement trial route)
      - 790 router violations after the slow session
      - 2,711 um2 cells at global route
+   * - r13a
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder, uninterrupted; sign-off
+     - bank +10.0, resolve +8.6
+     - 0
+     - bank +3.5, resolve +5.3
+     - 0
+     - clean
+     - bank 2,492 um2 cells, resolve 2,910 um2 (equal to r12)
+   * - r13a
+     - tbuf
+     - same make; sign-off could not read the netlist (nets named like
+       instances)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - drc clean; every ECO session 0 router violations
+     - 2,628 um2 cells
+   * - r13b
+     - tbuf
+     - rebuilt from the clock stage at 95f6967; sign-off
+     - +7.3
+     - 0
+     - +3.9
+     - 0
+     - drc clean, 0 router violations
+     - 2,626 um2 cells
+   * - r13c
+     - tbuf
+     - last slow ECO session at eaabbae; sign-off
+     - +7.1
+     - 0
+     - +3.8
+     - 0
+     - drc clean, 0 router violations
+     - 2,629 um2 cells

@@ -91,9 +91,13 @@ $(FLOW_DIR)/7_taps.odb: $(FLOW_DIR)/6_route.odb flow/$(LEVEL)/tap_balance.tcl $(
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_taps.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,7_eco,TIMING_CORNERS=FF ECO_INPUT=7_taps ECO_OUTPUT=7_eco $(OPENROAD) flow/eco.tcl)
 
+# The slow session also splits the clock leaves whose registers see a slow edge once extracted, so that
+# the fast session after it repairs the hold that the leaves' new arrival changes: split in the last
+# session alone, the AXI registers came 37 ps earlier at SS and 24 ps at FF, and sign-off then found
+# the AXI-to-core paths of the scan modes 25 ps short of hold at FF (run r14 trial on r13c's database).
 $(FLOW_DIR)/7_eco_slow.odb: $(FLOW_DIR)/7_eco.odb
 	$(call run_stage,7_eco_slow,TIMING_CORNERS=SS ECO_INPUT=7_eco ECO_OUTPUT=7_eco_slow ECO_SLEW_MARGIN_PCT=10 \
-		$(OPENROAD) flow/eco.tcl)
+		ECO_STEPS="hold hook clockleaves design" $(OPENROAD) flow/eco.tcl)
 
 # A fast session repairs the hold misses that the slow session's changes leave at FF: after it,
 # sign-off found 4 endpoints at -20 ps at FF (run r11), where no later session looked. With nothing to
@@ -101,10 +105,10 @@ $(FLOW_DIR)/7_eco_slow.odb: $(FLOW_DIR)/7_eco.odb
 $(FLOW_DIR)/7_eco_fast.odb: $(FLOW_DIR)/7_eco_slow.odb
 	$(call run_stage,7_eco_fast,TIMING_CORNERS=FF ECO_INPUT=7_eco_slow ECO_OUTPUT=7_eco_fast $(OPENROAD) flow/eco.tcl)
 
-# A last slow session only splits the clock leaves whose registers see a slow edge, and puts repeaters on
-# the nets whose pins come within 5% of the slew limit, once extracted: after the fast session, sign-off
-# found 3 pins over the slew limit at SS, worst lane_depth[94]_reg/D at 356 ps, and 10 AXI registers over
-# the 60 ps clock-pin slew at TT (run r13), which no later session had looked at.
+# A last slow session splits any clock leaf still slow once extracted, and puts repeaters on the nets
+# whose pins come within 5% of the slew limit: after the fast session, sign-off found 3 pins over the
+# slew limit at SS, worst lane_depth[94]_reg/D at 356 ps, and 10 AXI registers over the 60 ps
+# clock-pin slew at TT (run r13), which no later session had looked at.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_fast.odb
 	$(call run_stage,7_eco_slew,TIMING_CORNERS=SS ECO_INPUT=7_eco_fast ECO_STEPS="clockleaves repeaters" \
 		ECO_REPEATER_MARGIN_PCT=5 $(OPENROAD) flow/eco.tcl)

@@ -191,9 +191,14 @@ set eco_repeater_count 0
 # Two leaves of the tree's split step each carry AXI registers in two groups along the channel between
 # the bank rows, about 130 um apart, with the leaf's BUFx16f between them: routed, their wires gave
 # 83 ps of clock-pin slew at TT against 60 (run r13, 10 pins; 89 ps at SS), while the driver's own
-# output slew was 27 ps. One buffer at the centre of all the registers left them at 93 ps. A leaf with
-# a register clock pin over eco_clock_leaf_slew_ps at SS is split by the side of its driver, and each
-# side whose farthest register lies over eco_clock_leaf_reach_um away gets a buffer at its centre.
+# output slew was 27 ps. One buffer at the centre of all the registers left them at 93 ps, and a
+# buffer behind the driver at the centre of each side mended the slew but put the registers a buffer
+# later, about 24 ps, which broke the clock skew and insertion in flat timing (run r13c). A leaf with a
+# register clock pin over eco_clock_leaf_slew_ps at SS is therefore split by the side of its driver,
+# and each side whose farthest register lies over eco_clock_leaf_reach_um away gets a leaf buffer
+# of its own at its centre, fed from the driver's input net, so that its registers stay one buffer
+# below that net: on r13c's database the AXI registers then reached 561.0 ps at SS at the latest,
+# against 598.3 behind the added buffers (run r14 trial). A driver left with no load is removed.
 # At 55 ps the ingress leaf was split too, its registers at 59.8 ps at TT, and the buffer's delay on
 # the capture side left two fragment inputs 7.5 ps short of hold at FF (run r13c).
 set eco_clock_leaf_slew_ps 62.0
@@ -220,10 +225,22 @@ proc split_slow_clock_leaves {} {
         }
     }
     set reach [ord::microns_to_dbu $::eco_clock_leaf_reach_um]
+    set master [[ord::get_db] findMaster $::eco_clock_leaf_buffer]
     set count 0
     foreach net $nets {
         set driver [$net getFirstOutput]
         if {$driver == "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set input_net "NULL"
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm getIoType] == "INPUT" && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+                set input_net [$iterm getNet]
+            }
+        }
+        if {$input_net == "NULL" || ![string match BUF* [[$driver_inst getMaster] getName]]} {
+            puts "ECO: clock leaf [$net getName] is not driven by a clock buffer, left as it is"
             continue
         }
         lassign [$driver getAvgXY] found dx dy
@@ -239,20 +256,45 @@ proc split_slow_clock_leaves {} {
             if {$loads == {} || [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 3}]] <= $reach} {
                 continue
             }
-            set x [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]]
-            set y [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]]
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
             set name eco_clock_leaf_$::eco_clock_leaf_count
-            insert_buffer -buffer_cell $::eco_clock_leaf_buffer -load_pins [lmap load $loads {sta_pin [lindex $load 0]}] \
-                -location [list $x $y] -buffer_name $name -net_name eco_clock_leaf_net_$::eco_clock_leaf_count
+            set copy [odb::dbInst_create $block $master $name]
+            $copy setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block eco_clock_leaf_net_$::eco_clock_leaf_count]
+            $copy_net setSigType CLOCK
             incr ::eco_clock_leaf_count
-            set new_net [[lindex $loads 0 0] getNet]
-            $new_net setSigType CLOCK
-            puts [format "ECO: clock leaf %s, %s side: %d registers behind a buffer at (%.1f, %.1f)" \
-                [$net getName] $side [llength $loads] $x $y]
+            foreach iterm [$copy getITerms] {
+                if {[$iterm getIoType] == "INPUT" && [[$iterm getMTerm] getSigType] == "SIGNAL"} {
+                    $iterm connect $input_net
+                } elseif {[$iterm getIoType] == "OUTPUT"} {
+                    $iterm connect $copy_net
+                }
+            }
+            foreach load $loads {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            puts [format "ECO: clock leaf %s, %s side: %d registers behind a buffer beside %s at (%.1f, %.1f)" \
+                [$net getName] $side [llength $loads] [$driver_inst getName] \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             incr count
         }
+        set loaded 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] == "INPUT"} {
+                incr loaded
+            }
+        }
+        if {$loaded == 0} {
+            puts "ECO: [$driver_inst getName] drives nothing now and is removed"
+            odb::dbInst_destroy $driver_inst
+            odb::dbNet_destroy $net
+        }
     }
-    puts "ECO: $count clock leaf buffers"
+    puts "ECO: $count clock leaf buffers beside their drivers"
 }
 
 proc hook_eco_repair {} {

@@ -166,68 +166,6 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run` calls it) |
-
-## Layout of the repository
-
-| folder | contents |
-|---|---|
-| doc/ | specification: plan, interface, design review |
-| rtl/ | SystemVerilog RTL, one module a file |
-| sim/ | the project's own SRAM and kit cell models for simulation |
-| tb/, tests/cases/ | testbench and its generated vectors |
-| model/ | reference model, vector generator, Murphi models |
-| flow/ | Yosys and OpenROAD scripts, one a stage; SDCs in flow/sdc |
-| signoff/ | sign-off configuration; the limits files are the specification's |
-| scripts/ | the project's own checks |
-| runs/ | run table and run records |
-
-## Open items
-
-Every sign-off miss and every miss of the project's own checks is listed in
-signoff/pending with its figure. Beyond those rows:
-
-- Sign-off's static drop at the top attaches each partition's whole current
-  to one point of each of its supply straps, the point nearest the
-  partition's centre (seen in the network that OpenROAD's `write_pg_spice`
-  writes), so its figure is mostly the partition's own 0.12 um M5 strap
-  between that point and the top's nearest via stack. That part is the
-  partition's own drop, which its sign-off judges (0.36% in the bank). The
-  row stays open as a tool limitation, and `make ir-partitions`
-  (scripts/ir_partitions.py) stands in: the same network and powers with each
-  partition's current spread over the via stacks that land on its pins. It
-  reproduces sign-off's figure exactly when it keeps sign-off's attachment,
-  and its planted faults (`make ir-partitions-fault`) fail it. Run again
-  with signoff 1.6d on the r11 top, sign-off gave the same figure.
-- Sign-off's bench may not look inside the design, so the SRAM read count
-  (tb/tbuf_reads_tb.sv, `make sim-reads`) runs outside sign-off, and the
-  mutant of the read enable stuck at 1 survives there.
-- The top's ECO detailed route meets pins without access point (DRT-1231) on
-  scan flops in the channel and the strip, and routes their nets again; the
-  cause is not found.
-- The top's placement is not stable: from the same netlist, floorplan and
-  scripts, with partition views that differ below a picosecond, r12 placed
-  21% longer than r11, and its ECO sessions then did not route clean (166
-  router violations after the fast session, 790 after the slow one).
-- The global router leaves the clock layers (M6 and M7) that the top sets for
-  its tree: the trunk and the bar's arms run partly on M2 to M4. The routed
-  taps are balanced again by threshold voltage instead.
-- The top's fragment inputs need hold delay even with the ingress clocked
-  ahead of the other registers, because their hold check sets the early
-  arrival at the reference register against the late arrival at the ingress
-  (about 30 ps of derate at FF). The top's hold repair now uses delay cells
-  (on r12's tree: 7.8% of the cell area and hold met, against 9.7% and
-  -51 ps with BUFx2), but no whole top has been built with them.
-- Flat timing counts the top's port delays from a register chosen among all
-  levels' registers.
-- The four-state simulation models the asynchronous clear of the
-  synchronizer cells on the falling edge of the reset only, so its bench
-  asserts the resets with an edge at time 0.
-- Hand-off views (`make handoff`) and the pin-order files are built from the
-  final databases; release 1.0 has not been made, since the top is not
-  signed off. The integration notes (doc/integration.rst) still hold the
-  places that the release run's figures will fill.
-
 CI (`.ci/run`, 7 to 11 minutes on 8 threads; 674 s in a clean clone with an empty HOME at commit eaabbae, beside a sign-off run) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted

@@ -46,11 +46,58 @@ foreach inst [[ord::get_db_block] getInsts] {
         set master_before([$inst getName]) [$inst getMaster]
     }
 }
-# A session runs the steps that ECO_STEPS names: hold (hold repair), hook (the level's own repairs),
+# Delay cells straight on the register pins that miss hold once extracted
+# repair_hold times the nets that it changes on the placement estimate, so it can mend a pin by a change
+# on other nets that looks better there than their wires do: in a last fast session of the top it mended
+# u_egress.entry[379]_reg/SI (-0.2 ps at FF once extracted) without a cell on its own path, and the
+# routed pin was -0.8 ps (run r14 trial). Run ahead of every other change, while the timer holds the
+# extracted parasitics alone, this step gives each register data pin under the margin, in func and with
+# the test ports released, a buffer of its own beside it. A pin with under eco_hold_pin_setup_ps of
+# setup slack at the loaded corner is left to hold repair, since the buffer costs setup at SS.
+set eco_hold_pin_cell BUFx2_ASAP7_75t_R
+set eco_hold_pin_setup_ps 500.0
+proc add_hold_pin_delays {margin_ps} {
+    release_test_ports
+    # The endpoints are taken first, since a later timing query frees the paths (a crash otherwise).
+    # Slacks are in the library's unit, picoseconds.
+    set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $margin_ps \
+        -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {get_property $path endpoint}]
+    set pins {}
+    foreach pin $endpoints {
+        if {[get_property $pin is_register_clock] || [get_property [get_cells -of_objects $pin] is_hierarchical]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup == "" || $setup < $::eco_hold_pin_setup_ps} {
+            puts "ECO: hold pin [get_full_name $pin] left to hold repair (setup slack $setup ps)"
+            continue
+        }
+        lappend pins $pin
+    }
+    hold_test_ports
+    set count 0
+    foreach pin $pins {
+        set name eco_hold_pin_$count
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $::eco_hold_pin_cell -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $name -net_name ${name}_net
+        puts "ECO: hold pin [get_full_name $pin] behind $name"
+        incr count
+    }
+    puts "ECO: $count register pins under the hold margin behind a buffer of their own"
+}
+
+# A session runs the steps that ECO_STEPS names: holdpins (a buffer on each register pin under the hold
+# margin, above), hold (hold repair), hook (the level's own repairs),
 # clockleaves (the level's split of clock leaves with a slow edge once extracted), repeaters (the level's
 # repeaters on nets over the slew limit once extracted, alone) and design (slew,
 # capacitance and fanout on the estimate). By default it runs hold, hook and design.
 set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "hold hook design"}]
+if {"holdpins" in $eco_steps} {
+    add_hold_pin_delays $eco_hold_margin_ps
+}
 if {"hold" in $eco_steps} {
     unset_case_analysis [get_ports scan_en]
     repair_hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_pct

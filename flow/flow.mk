@@ -109,9 +109,18 @@ $(FLOW_DIR)/7_eco_fast.odb: $(FLOW_DIR)/7_eco_slow.odb
 # whose pins come within 5% of the slew limit: after the fast session, sign-off found 3 pins over the
 # slew limit at SS, worst lane_depth[94]_reg/D at 356 ps, and 10 AXI registers over the 60 ps
 # clock-pin slew at TT (run r13), which no later session had looked at.
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_fast.odb
-	$(call run_stage,7_eco_slew,TIMING_CORNERS=SS ECO_INPUT=7_eco_fast ECO_STEPS="clockleaves repeaters" \
-		ECO_REPEATER_MARGIN_PCT=5 $(OPENROAD) flow/eco.tcl)
+$(FLOW_DIR)/7_eco_slew.odb: $(FLOW_DIR)/7_eco_fast.odb
+	$(call run_stage,7_eco_slew,TIMING_CORNERS=SS ECO_INPUT=7_eco_fast ECO_OUTPUT=7_eco_slew \
+		ECO_STEPS="clockleaves repeaters" ECO_REPEATER_MARGIN_PCT=5 $(OPENROAD) flow/eco.tcl)
+
+# A last fast session repairs hold, in func and in the scan modes, after the repeaters: a repeater takes
+# a net's far loads and leaves the near ones on a lighter driver, and after the slew session sign-off
+# found lane_depth[168]_reg/QN to u_egress.entry[379]_reg/SI 3.3 ps short of hold at SS and 0.2 ps at
+# FF (run r14 trial). Hold repair alone mended that pin only on its estimate, so each pin under the
+# margin first gets a buffer of its own (holdpins). With nothing to repair it changes no cell.
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_slew.odb
+	$(call run_stage,7_eco_hold,TIMING_CORNERS=FF ECO_INPUT=7_eco_slew ECO_STEPS="holdpins hold hook" \
+		$(OPENROAD) flow/eco.tcl)
 else
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_vt.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)

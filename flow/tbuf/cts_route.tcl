@@ -120,8 +120,10 @@ proc add_slew_repeaters {{margin_pct 0}} {
     set pins [lmap {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {set pin}]
     if {$margin_pct > 0} {
         set threshold [expr {$::eco_slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
+        # Driver pins count too: an input port's buffer driving a partition pin alone reached 321.4 ps at
+        # its own output in sign-off (input660/Y, run r14 trial), where no load pin has a limit of its own.
         foreach pin [get_pins -hierarchical *] {
-            if {[get_property $pin direction] != "input"
+            if {[get_property $pin direction] ni {input output}
                 || [get_property [get_cells -of_objects $pin] ref_name] in $::hard_blocks} {
                 continue
             }

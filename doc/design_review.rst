@@ -213,7 +213,7 @@ Faults found later
        parasitics.
      - fixed
      - sign-off's capture mode (``flow/sdc/tbuf.capture.sdc``) at SS and FF
-       with extracted parasitics (r11, and r13c: capture hold met at SS and FF), flat timing in capture, and
+       with extracted parasitics (r11, r13c and r14b: capture hold met at SS and FF), flat timing in capture, and
        ``flat-timing-capture-fault``
    * - R15
      - medium

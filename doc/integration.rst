@@ -37,7 +37,7 @@ The instance
 
 The outlines are those of the hand-off LEFs of the existing databases.
 
-The hand-off LEFs of run r13c (commit eaabbae) give the outlines as SIZE
+The hand-off LEFs of run r14b (commit 7d828c5) give the outlines as SIZE
 323.298 BY 165.78 (``tbuf``), 136.998 BY 69.12 (``tbuf_bank``) and 39.042 BY
 142.56 (``tbuf_resolve``). No release has been made; these are the figures
 of the last full build, not of a release run.
@@ -125,9 +125,9 @@ memory write path must be clocked from the same clock tree as ``clk``. The
 fragment and pixel budgets count from the mean arrival at the block's port
 registers, so you must balance your own tree to that arrival.
 
-In run r13c (commit eaabbae, ``make tap-spread``) the top's own core
-registers see ``clk`` at 516.6 ps on average at SS (461.8 to 572.7 ps, a
-spread of 110.9 ps) and at 316.4 ps at FF (295.7 to 351.3 ps, 55.6 ps). The
+In run r14b (commit 7d828c5, ``make tap-spread``) the top's own core
+registers see ``clk`` at 520.1 ps on average at SS (468.9 to 574.0 ps, a
+spread of 105.1 ps) and at 319.2 ps at FF (301.5 to 352.4 ps, 50.9 ps). The
 spread at SS is over the 100 ps that the plan allows in flat timing; it is
 an open item (see the end of these notes).
 
@@ -139,10 +139,10 @@ your side of the budget. The block brings the ``axi_clk`` edge out at about
 the mean arrival of ``clk_axi`` at its AXI registers, which is what lets the
 hold budget be 0.
 
-In run r13c the ``axi_clk`` pin sees the edge 7.1 ps after the AXI
-registers' mean arrival at SS (519.0 against 511.9 ps), 3.9 ps after it at TT
-(368.0 against 364.0 ps) and 1.6 ps after it at FF (285.1 against
-283.5 ps).
+In run r14b the ``axi_clk`` pin sees the edge 12.0 ps after the AXI
+registers' mean arrival at SS (520.5 against 508.5 ps), 7.6 ps after it at
+TT (369.5 against 361.9 ps) and 4.8 ps after it at FF (286.7 against
+281.9 ps).
 
 Every rising edge of ``axi_clk`` follows a rising edge of ``clk``, and the
 paths between the two clocks are timed as single-cycle paths of ``clk``. The
@@ -250,11 +250,11 @@ hand their ports to the top with 30% of the period each (333 ps in func), so
 that the top's wire between two partitions gets 445 ps. You need those
 budgets only if you time a partition on its own views.
 
-In run r13c sign-off met setup and hold at every port in func, shift and
-capture at SS, TT and FF (worst setup slack of the top +7.1 ps, worst hold
-slack +3.8 ps, partitions timed by their views). Flat timing of the
-three netlists found partition inputs short of their shares by up to 11.2 ps
-at SS and 8.8 ps of hold at FF; those are open items.
+In run r14b sign-off met setup and hold at every port in func, shift and
+capture at SS, TT and FF (worst setup slack of the top +5.6 ps, worst hold
+slack +1.2 ps, partitions timed by their views). Flat timing of the
+three netlists found partition inputs short of their shares by up to 11.3 ps
+at SS and 8.9 ps of hold at FF; those are open items.
 
 
 Power
@@ -302,7 +302,7 @@ characterisation, and the drop inside the banks rests on it.
 
 Sign-off itself reads the SRAMs' power from the kit's typical-only Liberty
 model of ``fakeregfile_128x64`` at the workload's activity: 79.8 mW for a
-bank's ten SRAMs (run r13), well above the 3 mW each assumed above, so the
+bank's ten SRAMs (runs r13 and r14a), well above the 3 mW each assumed above, so the
 sign-off drop figures below rest on that model.
 
 .. list-table::
@@ -314,13 +314,13 @@ sign-off drop figures below rest on that model.
      - Static drop, VDD / VSS (sign-off)
    * - ``tbuf_bank``
      - 83.64 mW
-     - 0.36% / 0.36% against 0.5% (run r13, signed off)
+     - 0.36% / 0.36% against 0.5% (run r14a, signed off)
    * - ``tbuf_resolve``
      - 4.83 mW
-     - 0.26% / 0.23% against 0.5% (run r13, signed off)
+     - 0.26% / 0.23% against 0.5% (run r14a, signed off)
    * - ``tbuf``
      - 344.18 mW with the partitions counted at their own runs' power
-     - 5.05% / 4.67% against 2.5% (run r13c): sign-off hangs each partition's
+     - 5.05% / 4.67% against 2.5% (run r14b): sign-off hangs each partition's
        whole current on one point of each of its straps, a limitation of the
        tool that is an open item; ``make ir-partitions``, with the current
        spread over the via landings on the partitions' pins, reads 1.18% VDD and 2.07% VSS at
@@ -344,13 +344,13 @@ restart synchronizer, and the divider itself.
      - Length
    * - 0 to 7
      - bank k on chains 2k and 2k + 1
-     - 1,361 flops each (``make scan-sim LEVEL=tbuf``, run r13)
+     - 1,361 flops each (``make scan-sim LEVEL=tbuf``, runs r14a and r14b)
    * - 8 and 9
      - resolve
-     - 1,387 flops each (run r13)
+     - 1,387 flops each (runs r14a and r14b)
    * - 10 and 11
      - the top's own logic
-     - 1,654 flops each (run r13)
+     - 1,654 flops each (runs r14a and r14b)
 
 .. list-table::
    :header-rows: 1
@@ -458,18 +458,20 @@ arcs related to itself. Time the AXI interface with the netlist, the SPEF and
 Open items
 ==========
 
-The figures of this note come from the release run and are filled in from
-its reports and from signoff/pending, which lists every sign-off miss and
-every miss of the project's own checks with its figure. Until then the lines
-below stand open.
+The figures of this note come from run r14b (the top, commit 7d828c5) and
+run r14a (the partitions, commit c5d0725), not from a release run: no
+release has been made, since the top is not signed off. signoff/pending
+lists every sign-off miss and every miss of the project's own checks with
+its figure. Open at r14b:
 
-- The outline of each level (build/handoff/LEVEL/LEVEL.lef).
-- The arrival of ``clk`` at the core registers, the tap spread and the
-  ``axi_clk`` pin against the AXI registers at SS, TT and FF
-  (build/handoff/tbuf/tap_spread_CORNER.txt).
-- The port slack in each mode at SS and FF (sign-off of ``tbuf`` and flat
-  timing).
-- The static drop and the power of each level (sign-off of each level).
-- The chain lengths (``make scan-sim LEVEL=tbuf``).
-- Every row of signoff/pending that is still open at the release run, with
-  its figure.
+- Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
+  limitation of the tool's attachment of the partitions' current; at the
+  partitions' pins the drop is 1.18% / 2.07% (``make ir-partitions``).
+- The mutant bar at the top: 25 of 30 caught against 26.
+- The skew of ``clk`` across the registers in flat timing, 105.1 ps at SS
+  against 100 ps (87.2 ps at FF).
+- The spread of the H-tree taps in flat timing, 28.7 ps at SS and 32.3 ps at
+  FF against 20 ps.
+- The partitions' port budgets in flat timing: inputs up to 11.3 ps over
+  their setup share at SS, and up to 8.9 ps short of their hold share at FF
+  (276 inputs of ``u_resolve``).

@@ -195,3 +195,31 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,629 um2 cells
+   * - r14a
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at c5d0725, uninterrupted; sign-off
+     - bank +10.0, resolve +8.6
+     - 0
+     - bank +3.5, resolve +5.3
+     - 0
+     - clean
+     - bank 2,492 um2 cells, resolve 2,910 um2 (equal to r13)
+   * - r14a
+     - tbuf
+     - same make; sign-off FAIL on one hold pin and one slew pin left by
+       the last ECO session
+     - +6.0
+     - 0
+     - -3.3 (SS)
+     - 0
+     - drc clean; every ECO session 0 router violations
+     - 2,630 um2 cells
+   * - r14b
+     - tbuf
+     - last two ECO sessions again at 7d828c5 on r14a's database; sign-off
+     - +5.6
+     - 0
+     - +1.2
+     - 0
+     - drc clean, 0 router violations
+     - 2,634 um2 cells

@@ -12,59 +12,62 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the closure pass, and it is not closed. Run r13 (runs/r13_closure_make.rst)
-is the first uninterrupted `make signoff` from an empty build folder, at
-commit 5d4ca17 (r13a): both partitions give SIGNOFF PASS, equal to r12's
-byte for byte. Its top could not be signed off, because the clock tree named
-nets like instances, which sign-off's netlist reader refuses; fixed at
-95f6967. The top was then rebuilt from its clock stage on the same
-partitions and placement (r13b, commit 95f6967), and its last ECO session
-run again with a step of its own for slow clock leaves and near-limit slews
-(r13c, commit eaabbae). These two steps ran in copies of r13a's build folder,
-not in a new make from an empty folder. Commits 7db1bd5 and 5ca1e30 also
-changed scripts that the partitions read (the stage summaries now time the
-extracted SPEF; the ECO runs named steps whose default is the old
-sequence), so make at this commit builds the partitions again; by the
-scripts their cells and wires stay the same, which no run has shown.
+This is the closure pass, and it is not closed. Run r14 (runs/r14_closure_make.rst)
+is an uninterrupted `make signoff` from an empty build folder in a fresh
+clone at commit c5d0725 (r14a), followed by `make tap-spread` and
+`make handoff`. Both partitions give SIGNOFF PASS again, with the same
+netlists, DEF, LEF and timing views as r13's byte for byte. Its top missed
+sign-off on two small items that its last ECO session left (hold 3.3 ps
+short at SS on one scan input, and one input buffer 1.4 ps over the slew
+limit); a trial on r13's databases had shown the same two misses while the
+make ran. The top's last
+two ECO sessions were then run again at commit 7d828c5 on r14a's
+fast-session database, in a copy of its build folder (r14b); every top
+figure below is r14b's. r14b is not a make from an empty folder: the
+flow at 7d828c5 changed the shared ECO script (a new step that no default
+sequence runs), so make at this commit rebuilds every level, which no run
+has done yet.
 
-On r13c every check of sign-off passes at the top except two that are listed
-in signoff/pending: the static drop (5.05% VDD / 4.67% VSS against 2.5%, a
+On r14b every check of sign-off passes at the top except the two listed in
+signoff/pending: the static drop (5.05% VDD / 4.67% VSS against 2.5%, a
 tool limitation, below) and the mutant bar (25 of 30 against 26). With its
 pending rows as committed, sign-off's verdict at the top is SIGNOFF OPEN,
-not PASS. The project's own flat timing still misses the tap spread, the
-partitions' budgets by up to 11.2 ps, and, since r13c's clock-leaf buffers,
-the clk skew (136.5 ps at SS against 100) and insertion (598.3 against
-595 ps); each is a row of signoff/pending.
+not PASS. The project's own checks pass at the top except flat timing,
+whose misses are all pending rows: the clk skew (105.1 ps at SS against
+100), the tap spread (28.7 / 32.3 ps against 20) and the partitions' budgets
+(up to 11.3 ps at SS, 8.9 ps of hold at FF). The clk insertion (574.0 ps
+against 595) and the clk_axi skew (87.9 ps) are met since the slow clock
+leaves are split by buffers fed from their driver's input (c5d0725).
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r13 |
-| tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r13 |
-| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (pending) | r13c |
+| tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r14a |
+| tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r14a |
+| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (pending) | r14b |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +8.6 ps, bank +10.0 ps, top +7.1 ps | r13, r13c |
-| hold slack, extracted | 0 or better | resolve +5.3 ps, bank +3.5 ps, top +3.8 ps | r13, r13c |
-| clock-pin slew at TT | at most 60 ps | met at every level (top: 10 AXI registers at 82.9 ps in r13b, met after r13c's clock-leaf buffers) | r13, r13c |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 302.4 ps, resolve 300.5 ps | r13 |
-| clock skew, flat, SS and FF | at most 100 ps | 136.5 ps at SS, 88.5 ps at FF (pending) | r13c |
-| H-tree tap spread, SS and FF | at most 20 ps | 24.0 and 28.1 ps in flat timing (pending) | r13c |
-| static drop | top 2.5%, partitions 0.5% | bank 0.36%, resolve 0.26%; top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions` | r13, r13c |
-| utilization | bank 54%, resolve 50% | 57.5%, 54.9% after tree and hold repair | r13 |
-| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 0.9% | r13, r13c |
-| hold buffers | under 10% of cell area | bank 8.50%, resolve 6.95%, top 8.43% | r13, r13c |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r13 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r13, r13c |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +8.6 ps, bank +10.0 ps, top +5.6 ps | r14a, r14b |
+| hold slack, extracted | 0 or better | resolve +5.3 ps, bank +3.5 ps, top +1.2 ps | r14a, r14b |
+| clock-pin slew at TT | at most 60 ps | met at every level | r14a, r14b |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 302.4 ps, resolve 300.5 ps | r14a |
+| clock insertion, flat, SS | at most 595 ps | 574.0 ps | r14b |
+| clock skew, flat, SS and FF | at most 100 ps | 105.1 ps at SS (pending), 87.2 ps at FF; clk_axi 87.9 and 66.9 ps | r14b |
+| H-tree tap spread, SS and FF | at most 20 ps | 28.7 and 32.3 ps in flat timing (pending) | r14b |
+| static drop | top 2.5%, partitions 0.5% | bank 0.36%, resolve 0.26%; top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions` | r14a, r14b |
+| utilization | bank 54%, resolve 50% | 57.5%, 54.9% after tree and hold repair | r14a |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 0.9% | r14a, r14b |
+| hold buffers | under 10% of cell area | bank 8.50%, resolve 6.95%, top 8.50% | r14a, r14b |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r14a |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r14a, r14b |
 | lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (pending) | r13c |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (pending) | r14b |
 
-The figures of the partitions come from r13a (runs/signoff.csv holds
-sign-off's own), those of the top from r13c (commit eaabbae) unless named
-otherwise. No release has been made: release 1.0 waits for a top that is
-signed off.
+The figures of the partitions come from r14a (commit c5d0725), those of the
+top from r14b (commit 7d828c5); runs/signoff.csv holds sign-off's own. No
+release has been made: release 1.0 waits for a top that is signed off.
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
 RTL is frozen as it stands at commit d144c56, the last commit that changed
@@ -131,7 +134,7 @@ signoff/pending with its figure. Beyond those rows:
   partition's current spread over the via stacks that land on its pins. It
   reproduces sign-off's figure exactly when it keeps sign-off's attachment,
   and its planted faults (`make ir-partitions-fault`) fail it. Tried again
-  on r13c with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
+  on r13c, r14a and r14b with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - Sign-off's bench may not look inside the design, so the SRAM read count
@@ -141,15 +144,21 @@ signoff/pending with its figure. Beyond those rows:
   mostly wire routed on M6 and M7, arrive 25 to 40 ps earlier than the
   estimate on M5's resistance that the clock stage balances on, and the taps
   behind delay cells about 20 ps later (75.5 ps of spread at SS before the
-  tap-balance stage, 24.0 ps after it and in flat timing). Estimating the
+  tap-balance stage in r13b, 28.7 ps in r14b's flat timing). Estimating the
   top's clock wires with M7's resistance was tried on the clock stage alone
   and not routed.
-- The AXI registers on two leaves of the tree lie in two groups 130 um apart;
-  the last ECO session's buffers bring their clock-pin slew under 60 ps but
-  put them about 24 ps late, which sets the flat clock skew and insertion
-  misses of r13c.
+- The AXI registers on two leaves of the tree lie in two groups 130 um apart,
+  which the clock stage's split by halves does not separate; the slow ECO
+  session splits those leaves again once extracted (a buffer for each
+  group, fed from the driver's input). Splitting them at the clock stage
+  by location would need no ECO step; not tried.
+- The clk skew at SS (105.1 ps in r14b) is set by eleven ingress control
+  registers 10 ps ahead of all others on the led port tap, and by the
+  top's lane and AXI registers at the late end; not yet balanced.
+- The top's last two ECO sessions as committed ran on r14a's database
+  (r14b), not in a make from an empty folder.
 - The top's ECO detailed route has met pins without access point (DRT-1231)
-  on scan flops and routes their nets again; none occurred in r13.
+  on scan flops and routes their nets again; none occurred in r13 or r14.
 - The global router leaves the clock layers (M6 and M7) that the top sets for
   its tree: the trunk and the bar's arms run partly on M2 to M4 (r11); the
   routed taps are balanced again by threshold voltage instead.
@@ -160,7 +169,7 @@ signoff/pending with its figure. Beyond those rows:
   asserts the resets with an edge at time 0.
 - Hand-off views (`make handoff`) and the pin-order files are built from the
   final databases; release 1.0 has not been made, since the top is not
-  signed off. The integration notes (doc/integration.rst) give r13c's
+  signed off. The integration notes (doc/integration.rst) give r14b's
   figures.
 - The route and ECO stage summaries before commit 7db1bd5 timed the
   placement or global-route estimate, not the extracted parasitics; figures

@@ -801,6 +801,30 @@ when none does, brings the taps closest together. A swap keeps the footprint,
 so nothing is placed or routed again; on r11's routed database it brought the
 spread to 15.6 ps at SS and 14.9 ps at FF.
 
+On r14's routed database the swaps left the taps at 25.5 ps (SS) and 27.9
+ps (FF), with the east arm 17 ps ahead of the west one at both corners and
+both arm buffers already at RVT, the slowest. The bar's net has three pins,
+and the router branched it at y = 53 um, 40 um short of the channel: from
+there the west arm ran 41 um up on M5 and the east arm 43 um along on M4, so
+the west tap's input arrives 11 ps later at SS (138.7 against 127.6 ps, with
+177 against 150 ps of slew). Two two-pin arm nets from two bar buffers, or
+arms routed by the script on M6 and M7, would make the arms alike; neither
+has been built yet.
+
+The same stage then takes the earliest register leaves later. The clock
+stage's leaf balance leaves a leaf up to its 12 ps step ahead of its tap's
+late leaves on the estimate, and routed, two leaves of eleven ingress control
+registers (``new_tile_q``, ``issued_q``, ``valid0_q``, ``valid1_q``) came 13
+ps ahead of every other register of the top, which set the ``clk`` skew of
+flat timing at 105.1 ps at SS (run r14b). With the routed parasitics loaded,
+each leaf whose earliest register lies more than the skew limit less 6 ps
+before the latest register of ``clk`` takes one cell at a time one threshold
+voltage slower, from its leaf driver up the chain of single-load buffers
+that feeds it. On r14's routed database the two leaves took two swaps each,
+from 461.7 to 475.3 ps against the latest register's 567.6 ps, and after
+the ECO sessions flat timing read the ``clk`` skew at 95.7 ps at SS (479.6
+to 575.3 ps; run r15, trial 1).
+
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24

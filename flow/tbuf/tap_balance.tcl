@@ -160,6 +160,101 @@ for {set round 0} {$round < $tap_balance_rounds} {incr round} {
 }
 report_taps after
 
+# Early clock leaves of the top's own registers, by threshold voltage
+# The leaf balance of the clock stage leaves a leaf up to its step ahead of its tap's late leaves on the
+# estimate, and routed, two leaves of eleven ingress control registers (new_tile_q, issued_q, valid0_q,
+# valid1_q) came 13 ps ahead of every other register of the top, which set the clk skew of flat timing at
+# 105.1 ps at SS against 100 (run r14b). With the routed parasitics loaded, each leaf whose earliest
+# register lies more than the skew limit less a margin before the latest register of clk takes one cell
+# at a time one threshold voltage slower, from its leaf driver up the chain of single-load buffers that
+# feeds it, until it is inside. A swap keeps footprint and pins, so nothing is placed or routed again,
+# and the fast session that follows repairs the hold that the later leaf costs its input paths.
+# The margin covers what the ECO sessions still move: the latest register came 6.4 ps later and the two
+# leaves 7.2 ps later from this stage to the end of the ECO (run r14b). The settings stand here, not with
+# the clock stage's, so that a change to them rebuilds the top from this stage on.
+set leaf_skew_limit_ps 100.0
+set leaf_skew_margin_ps 6.0
+proc leaf_chain {driver} {
+    set chain [list $driver]
+    set inst $driver
+    for {set level 0} {$level < 3} {incr level} {
+        set input [$inst findITerm A]
+        if {$input == "NULL" || [$input getNet] == "NULL"} {
+            break
+        }
+        set source [[$input getNet] getFirstOutput]
+        if {$source == "NULL"} {
+            break
+        }
+        set upper [$source getInst]
+        set loads [llength [lsearch -all [lmap iterm [[$input getNet] getITerms] {$iterm getIoType}] INPUT]]
+        if {![string match BUF* [[$upper getMaster] getName]] || $loads != 1} {
+            break
+        }
+        lappend chain $upper
+        set inst $upper
+    }
+    return $chain
+}
+proc slower_vt {master_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master_name -> stem vt]} {
+        return "NULL"
+    }
+    return [[ord::get_db] findMaster $stem[dict get {SL L L R} $vt]]
+}
+proc register_leaves {} {
+    set leaves [dict create]
+    set axi [dict create]
+    foreach pin [register_clock_pins clk_axi] {
+        dict set axi [get_full_name $pin] 1
+    }
+    foreach pin [register_clock_pins clk] {
+        if {[dict exists $axi [get_full_name $pin]]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        # The divider hangs on a branch of its own, ahead of every other register by design.
+        if {[[$iterm getNet] getName] == "htree_tap_divider"} {
+            continue
+        }
+        dict lappend leaves [$driver getName] $pin
+    }
+    return $leaves
+}
+proc leaf_earliest {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins {late_arrival $pin}]]
+}
+proc balance_early_leaves {} {
+    set leaves [register_leaves]
+    set latest [tcl::mathfunc::max {*}[lmap pin [concat {*}[dict values $leaves]] {late_arrival $pin}]]
+    set threshold [expr {$latest - $::leaf_skew_limit_ps + $::leaf_skew_margin_ps}]
+    set swaps 0
+    dict for {name pins} $leaves {
+        set earliest [leaf_earliest $pins]
+        if {$earliest >= $threshold} {
+            continue
+        }
+        set before $earliest
+        foreach inst [leaf_chain [[ord::get_db_block] findInst $name]] {
+            while {$earliest < $threshold} {
+                set master [slower_vt [[$inst getMaster] getName]]
+                if {$master == "NULL"} {
+                    break
+                }
+                $inst swapMaster $master
+                incr swaps
+                set earliest [leaf_earliest $pins]
+                puts [format "Leaf %s: %s to %s, earliest register %.1f ps" $name [$inst getName] [$master getName] $earliest]
+            }
+        }
+        puts [format "Leaf %s: %d registers from %.1f to %.1f ps at the slow corner, the latest register at %.1f ps" \
+            $name [llength $pins] $before $earliest $latest]
+    }
+    return $swaps
+}
+set leaf_swaps [balance_early_leaves]
+
 # Setup ECO by threshold voltage ahead of the hold repairs
 # A cell moved one Vt down is faster at every corner, and the slow session of the ECO did it after the
 # fast session's hold repair (65 cells in run r11), where no later session looks at hold at FF. Done
@@ -173,7 +268,7 @@ if {[file exists $report_dir/route_drc.rpt]} {
     file copy -force $report_dir/route_drc.rpt $report_dir/eco_drc_7_taps.rpt
 }
 set report [open $report_dir/tap_balance.rpt w]
-puts $report "$swaps threshold-voltage swaps on the taps' branches"
+puts $report "$swaps threshold-voltage swaps on the taps' branches, $leaf_swaps on early register leaves"
 foreach scene $scenes value [spreads] {
     puts $report [format "%s: %s; spread %.1f ps" $scene \
         [join [lmap tap $taps {format "%s %.1f" $tap [tap_arrival $tap $scene]}] ", "] $value]

@@ -118,24 +118,40 @@ proc add_slew_repeaters {{margin_pct 0}} {
     report_check_types -max_slew -violators -digits 1
     set text [sta::redirect_string_end]
     set pins [lmap {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {set pin}]
+    set margin_pins {}
     if {$margin_pct > 0} {
         set threshold [expr {$::eco_slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
         # Driver pins count too: an input port's buffer driving a partition pin alone reached 321.4 ps at
         # its own output in sign-off (input660/Y, run r14 trial), where no load pin has a limit of its own.
+        # A partition's input pin counts too, against the same limit, although its timing view gives it
+        # none: the driver of u_bank3/scan_in[1], an input buffer 170 um away, came out at 304.4 ps and
+        # the partition pin at 541.5 ps, 17.1 ps over the bank's input share in flat timing (run r15
+        # trial), where its twin one run earlier had just crossed the threshold and been buffered.
         foreach pin [get_pins -hierarchical *] {
-            if {[get_property $pin direction] ni {input output}
-                || [get_property [get_cells -of_objects $pin] ref_name] in $::hard_blocks} {
+            set direction [get_property $pin direction]
+            set partition [expr {[get_property [get_cells -of_objects $pin] ref_name] in $::hard_blocks}]
+            if {$direction ni {input output} || ($partition && $direction != "input")} {
                 continue
             }
             set slew [get_property $pin slew_max]
             if {$slew != "" && $slew > $threshold} {
-                lappend pins [get_full_name $pin]
+                lappend margin_pins $pin
             }
         }
     }
     # The database's net is taken from the timer's, since a bus bit's name is escaped in the database
-    # (lane_depth\[65\]) and a lookup by the timer's name misses it.
+    # (lane_depth\[65\]) and a lookup by the timer's name misses it. The pins of the margin scan are kept
+    # as objects, because the escaped name of a partition's bus pin (u_bank3/scan_in\[1\]) finds no pin.
     set nets {}
+    foreach pin $margin_pins {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net != "NULL" && [lsearch -exact $nets $db_net] < 0} {
+                lappend nets $db_net
+            }
+        }
+    }
     foreach pin [lsort -unique $pins] {
         set net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
         if {[llength $net] == 1} {
@@ -182,6 +198,7 @@ proc add_slew_repeaters {{margin_pct 0}} {
         insert_buffer -buffer_cell $::eco_repeater_cell -load_pins [lmap load $far {sta_pin [lindex $load 0]}] \
             -location [list $x $y] -buffer_name eco_repeater_$::eco_repeater_count \
             -net_name eco_repeater_net_$::eco_repeater_count
+        puts "ECO: repeater eco_repeater_$::eco_repeater_count on [$net getName], [llength $far] of [llength $loads] loads"
         incr ::eco_repeater_count
         incr count
     }

@@ -37,7 +37,7 @@ The instance
 
 The outlines are those of the hand-off LEFs of the existing databases.
 
-The hand-off LEFs of run r14b (commit 7d828c5) give the outlines as SIZE
+The hand-off LEFs of runs r14b and r15 (the same layout) give the outlines as SIZE
 323.298 BY 165.78 (``tbuf``), 136.998 BY 69.12 (``tbuf_bank``) and 39.042 BY
 142.56 (``tbuf_resolve``). No release has been made; these are the figures
 of the last full build, not of a release run.
@@ -125,7 +125,7 @@ memory write path must be clocked from the same clock tree as ``clk``. The
 fragment and pixel budgets count from the mean arrival at the block's port
 registers, so you must balance your own tree to that arrival.
 
-In run r14b (commit 7d828c5, ``make tap-spread``) the top's own core
+In runs r14b and r15 (the same layout, ``make tap-spread``) the top's own core
 registers see ``clk`` at 520.1 ps on average at SS (468.9 to 574.0 ps, a
 spread of 105.1 ps) and at 319.2 ps at FF (301.5 to 352.4 ps, 50.9 ps). The
 spread at SS is over the 100 ps that the plan allows in flat timing; it is
@@ -139,7 +139,7 @@ your side of the budget. The block brings the ``axi_clk`` edge out at about
 the mean arrival of ``clk_axi`` at its AXI registers, which is what lets the
 hold budget be 0.
 
-In run r14b the ``axi_clk`` pin sees the edge 12.0 ps after the AXI
+In runs r14b and r15 the ``axi_clk`` pin sees the edge 12.0 ps after the AXI
 registers' mean arrival at SS (520.5 against 508.5 ps), 7.6 ps after it at
 TT (369.5 against 361.9 ps) and 4.8 ps after it at FF (286.7 against
 281.9 ps).
@@ -250,7 +250,7 @@ hand their ports to the top with 30% of the period each (333 ps in func), so
 that the top's wire between two partitions gets 445 ps. You need those
 budgets only if you time a partition on its own views.
 
-In run r14b sign-off met setup and hold at every port in func, shift and
+In runs r14b and r15 sign-off met setup and hold at every port in func, shift and
 capture at SS, TT and FF (worst setup slack of the top +5.6 ps, worst hold
 slack +1.2 ps, partitions timed by their views). Flat timing of the
 three netlists found partition inputs short of their shares by up to 11.3 ps
@@ -320,7 +320,7 @@ sign-off drop figures below rest on that model.
      - 0.26% / 0.23% against 0.5% (run r14a, signed off)
    * - ``tbuf``
      - 344.18 mW with the partitions counted at their own runs' power
-     - 5.05% / 4.67% against 2.5% (run r14b): sign-off hangs each partition's
+     - 5.05% / 4.67% against 2.5% (runs r14b and r15): sign-off hangs each partition's
        whole current on one point of each of its straps, a limitation of the
        tool that is an open item; ``make ir-partitions``, with the current
        spread over the via landings on the partitions' pins, reads 1.18% VDD and 2.07% VSS at
@@ -458,20 +458,23 @@ arcs related to itself. Time the AXI interface with the netlist, the SPEF and
 Open items
 ==========
 
-The figures of this note come from run r14b (the top, commit 7d828c5) and
-run r14a (the partitions, commit c5d0725), not from a release run: no
+The figures of this note come from run r15, a ``make signoff`` from an
+empty build folder at commit 1cc0656, whose databases equal r14b's (the
+top) and r14a's (the partitions) byte for byte; not from a release run: no
 release has been made, since the top is not signed off. signoff/pending
 lists every sign-off miss and every miss of the project's own checks with
-its figure. Open at r14b:
+its figure. Open at r15:
 
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the
   partitions' pins the drop is 1.18% / 2.07% (``make ir-partitions``).
 - The mutant bar at the top: 25 of 30 caught against 26.
 - The skew of ``clk`` across the registers in flat timing, 105.1 ps at SS
-  against 100 ps (87.2 ps at FF).
+  against 100 ps (87.2 ps at FF); 98.2 ps in a trial of the top's ECO at
+  commit 60e1d0b, which no make from an empty folder has built yet.
 - The spread of the H-tree taps in flat timing, 28.7 ps at SS and 32.3 ps at
   FF against 20 ps.
 - The partitions' port budgets in flat timing: inputs up to 11.3 ps over
   their setup share at SS, and up to 8.9 ps short of their hold share at FF
-  (276 inputs of ``u_resolve``).
+  (276 inputs of ``u_resolve``). In the same trial the banks' setup shares
+  were met; ``u_resolve/line_valid`` (11.2 ps) and the hold shares were not.

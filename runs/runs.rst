@@ -223,3 +223,52 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,634 um2 cells
+   * - r15
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at 1cc0656, uninterrupted; sign-off
+     - bank +10.0, resolve +8.6
+     - 0
+     - bank +3.5, resolve +5.3
+     - 0
+     - clean
+     - equal to r14a, byte for byte
+   * - r15
+     - tbuf
+     - same make; sign-off OPEN (drop tool row, mutants); every database
+       equal to r14b's
+     - +5.6
+     - 0
+     - +1.2
+     - 0
+     - drc clean, 0 router violations
+     - 2,634 um2 cells
+   * - r15 trial 1
+     - tbuf
+     - early-leaf step (66454f9) on r15's route database, five ECO sessions;
+       sign-off's timing checks
+     - +8.0
+     - 0
+     - +3.8
+     - 0
+     - 0 router violations; drc not run
+     - not measured
+   * - r15 trial 3
+     - tbuf
+     - partition pins in the repeater scan (60e1d0b) on trial 1's
+       fast-session database; sign-off's timing checks
+     - +9.0
+     - 0
+     - +3.2
+     - 0
+     - 0 router violations; drc not run
+     - not measured
+   * - r15 trial 4
+     - tbuf
+     - two-pin H-tree arms, from r15's placement through route and tap
+       balance; not adopted (tree about 40 ps later)
+     - not timed at SS
+     - not timed
+     - +0.5 (FF, route stage)
+     - 0
+     - 0 router violations; drc not run
+     - not measured

@@ -823,7 +823,11 @@ voltage slower, from its leaf driver up the chain of single-load buffers
 that feeds it. On r14's routed database the two leaves took two swaps each,
 from 461.7 to 475.3 ps against the latest register's 567.6 ps, and after
 the ECO sessions flat timing read the ``clk`` skew at 95.7 ps at SS (479.6
-to 575.3 ps; run r15, trial 1).
+to 575.3 ps; run r15, trial 1). The step follows the late end: where the
+latest register comes later, it takes the port tap's leaves later too and
+so narrows the lead that the fragment inputs' hold relies on (33 ingress
+leaves in trial 4 of r15, whose tree ended at 593.8 ps), so a change that
+moves the late end must be judged with it.
 
 .. list-table::
    :header-rows: 1

@@ -47,6 +47,8 @@ run_hook route_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+# A level may set some nets' guides of its own, after the last global route, which writes every net's again
+run_hook route_guides
 estimate_parasitics -global_routing
 report_stage grt
 

@@ -81,6 +81,70 @@ proc repair_scan_mode_hold {} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# Route guides of the H-tree's trunk and bar on M6 and M7
+# The global router kept the clock layers for neither net: in run r15 the trunk ran 90 um on M2 and 76 um
+# on M4 along the strip, and the bar branched 40 um short of the channel, so that the west arm ran 41 um
+# up on M5 and the east arm 43 um along on M4. Routed so, the strip's far taps came late at FF by their
+# wire, the east arm 17 ps ahead of the west one at both corners, and the taps spread over 25.5 ps at SS
+# and 27.9 ps at FF after the tap-balance stage. After the global route, each of the two nets gets the
+# guides of a comb instead: a spine on M6 along one gcell row, an M7 column from each pin to it, and a
+# stack of via guides from M1 to M7 in each pin's gcell. The trunk's spine runs along the strip level with
+# the tap buffers, and the bar's along the channel between the bank rows level with the two bar ends, from
+# an M7 column that rises from the bar's driver over resolve, so that the two arms are mirror images.
+# Spine and columns are three gcells wide, so that the router can pass the power grid's via stacks.
+proc clock_guide {net layer via ix0 iy0 ix1 iy1} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set xs [[$block getGCellGrid] getGridX]
+    set ys [[$block getGCellGrid] getGridY]
+    lassign [list [expr {max(0, min($ix0, $ix1))}] [expr {min([llength $xs] - 1, max($ix0, $ix1))}]] ix0 ix1
+    lassign [list [expr {max(0, min($iy0, $iy1))}] [expr {min([llength $ys] - 1, max($iy0, $iy1))}]] iy0 iy1
+    set die [$block getDieArea]
+    set x1 [expr {$ix1 + 1 < [llength $xs] ? [lindex $xs [expr {$ix1 + 1}]] : [$die xMax]}]
+    set y1 [expr {$iy1 + 1 < [llength $ys] ? [lindex $ys [expr {$iy1 + 1}]] : [$die yMax]}]
+    set rect [odb::Rect]
+    $rect init [lindex $xs $ix0] [lindex $ys $iy0] $x1 $y1
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+}
+proc gcell_of {iterm} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    lassign [$iterm getAvgXY] found x y
+    return [list [lsearch -bisect -integer [$grid getGridX] $x] [lsearch -bisect -integer [$grid getGridY] $y]]
+}
+proc comb_guides {net spine_row} {
+    $net clearGuides
+    set columns {}
+    foreach iterm [$net getITerms] {
+        lassign [gcell_of $iterm] ix iy
+        foreach layer {M1 M2 M3 M4 M5 M6} via {M2 M3 M4 M5 M6 M7} {
+            clock_guide $net $layer $via $ix $iy $ix $iy
+        }
+        clock_guide $net M7 M7 [expr {$ix - 1}] $iy [expr {$ix + 1}] $spine_row
+        clock_guide $net M6 M7 [expr {$ix - 1}] [expr {$spine_row - 1}] [expr {$ix + 1}] [expr {$spine_row + 1}]
+        lappend columns $ix
+    }
+    set x0 [expr {[tcl::mathfunc::min {*}$columns] - 1}]
+    set x1 [expr {[tcl::mathfunc::max {*}$columns] + 1}]
+    clock_guide $net M6 M6 $x0 [expr {$spine_row - 1}] $x1 [expr {$spine_row + 1}]
+    puts [format "Clock guides: %s on M6 along gcell row %d from column %d to %d, %d pins" \
+        [$net getName] $spine_row $x0 $x1 [llength $columns]]
+}
+# The global router writes every net's guides again at the end of an incremental route, so the hook runs
+# after the route stage's last one.
+proc hook_route_guides {} {
+    set block [ord::get_db_block]
+    set trunk [$block findNet htree_trunk]
+    set rows {}
+    foreach iterm [$trunk getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend rows [lindex [gcell_of $iterm] 1]
+        }
+    }
+    comb_guides $trunk [tcl::mathfunc::max {*}$rows]
+    set ends [lmap name {htree_west htree_east} {lindex [gcell_of [[$block findInst $name] findITerm A]] 1}]
+    comb_guides [$block findNet htree_arms] [expr {([lindex $ends 0] + [lindex $ends 1]) / 2}]
+}
+
 # Slew after the hold repair
 # The route stage runs at the fast corner, and the hold buffers that it adds left 16 pins over the
 # 320 ps slew limit at the slow corner (370 ps at most). The fast corner's slew is about 0.87 of the

@@ -43,6 +43,10 @@ foreach tap {west east resolve logic_west logic logic_east ports} {
 proc branch_cells {tap} {
     set block [ord::get_db_block]
     set cells [list [$block findInst htree_$tap]]
+    # The bar's driver feeds both bar ends, so it belongs to the branches of both.
+    if {$tap in {west east}} {
+        lappend cells [$block findInst htree_bar]
+    }
     foreach inst [$block getInsts] {
         if {[string match "htree_delay_${tap}_*" [$inst getName]]} {
             lappend cells $inst

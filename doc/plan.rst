@@ -807,9 +807,38 @@ both arm buffers already at RVT, the slowest. The bar's net has three pins,
 and the router branched it at y = 53 um, 40 um short of the channel: from
 there the west arm ran 41 um up on M5 and the east arm 43 um along on M4, so
 the west tap's input arrives 11 ps later at SS (138.7 against 127.6 ps, with
-177 against 150 ps of slew). Two two-pin arm nets from two bar buffers, or
-arms routed by the script on M6 and M7, would make the arms alike; neither
-has been built yet.
+177 against 150 ps of slew). Two two-pin arm nets from two bar buffers
+(trial 4 of r15) made the arms alike only to 14 ps, since the router again
+took each its own way, and the clock stage then put delay buffers ahead of
+both arms, so that the tree came about 40 ps later.
+
+The route stage therefore sets the guides of the trunk and the bar itself,
+after its last global route, which writes every net's guides again
+(``hook_route_guides`` in ``flow/tbuf/cts_route.tcl``). Each of the two nets
+gets the guides of a comb: a spine on M6 along one gcell row, an M7 column
+from each pin to the spine, and a stack of via guides from M1 to M7 in each
+pin's gcell. The trunk's spine runs along the top of the strip, level with
+the tap buffers, and the bar's along the channel between the bank rows,
+level with the two bar ends, from one M7 column that rises from the bar's
+driver over the resolve column; the two arms are then mirror images on the
+two upper layers. Spine and columns are three gcells wide, so that the
+router can pass the grid's via stacks inside them. The tap-balance stage may
+also swap the bar's driver, which moves both arms together. On r15's
+global-route database (run r17, trial 1), detailed routing with these guides
+ended with no violation, the arms came within 2.6 ps of each other at SS
+before any swap (192.0 and 189.4 ps), and after six swaps the taps spread
+over 4.8 ps at SS and 11.7 ps at FF, against 25.5 and 27.9 ps with the
+router's own guides.
+
+In the make of run r17 flat timing read the taps at 5.1 ps (SS) and 15.3 ps
+(FF). The trunk's spine then lay level with the tap buffers, 19 um north of
+the root, so the divider tap beside the root reached the trunk through the
+spine and back, and came 28.7 ps later than in r15; the AXI registers
+behind it reached 606.2 ps at SS against the 595 ps of flat timing. The
+fix is to lay the trunk's spine level with its driver, the root, so that
+the divider tap and the bar's driver join it where they stand and the taps
+in the strip take M7 columns up to their buffers; it is not yet part of the
+flow.
 
 The same stage then takes the earliest register leaves later. The clock
 stage's leaf balance leaves a leaf up to its 12 ps step ahead of its tap's

@@ -272,3 +272,42 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - 0 router violations; drc not run
      - not measured
+   * - r16
+     - all
+     - make signoff from an empty folder at ec9b338, stopped in the top's
+       route stage after trial 1 of r17; nothing used
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - r17 trial 1
+     - tbuf
+     - trunk and bar guides on M6 and M7 on r15's global-route database,
+       detailed route and tap balance; taps 4.8 / 11.7 ps (decided 8bea087)
+     - not timed at SS
+     - not timed
+     - -12.0 (FF, route stage, before the ECO)
+     - 0
+     - 0 router violations; drc not run
+     - not measured
+   * - r17
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at 8bea087, uninterrupted; sign-off
+     - bank +10.0, resolve +8.6
+     - 0
+     - bank +3.5, resolve +5.3
+     - 0
+     - clean
+     - equal to r15, byte for byte
+   * - r17
+     - tbuf
+     - same make; sign-off OPEN (drop tool row, mutants); flat timing FAIL
+       on the clk insertion (606.2 ps at SS), taps met (5.1 / 15.3 ps)
+     - +10.0
+     - 0
+     - +4.6
+     - 0
+     - drc clean, 0 router violations
+     - 2,626 um2 cells

@@ -12,62 +12,60 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the closure pass, and it is not closed. Run r15 (runs/r15_closure_make.rst)
+This is the closure pass, and it is not closed. Run r17 (runs/r17_closure_make.rst)
 is an uninterrupted `make signoff` from an empty build folder in a fresh
-clone at commit 1cc0656, followed by `make tap-spread` and `make handoff`;
-make ended with exit 0. Both partitions give SIGNOFF PASS, and every
-database of every level, from the partitions' views to the top's final
-netlist and DEF, equals r14's byte for byte (the top's equals r14b's, whose
-last two ECO sessions had been run by hand), so the figures below are a
-make's from an empty folder. Two later commits change the top's ECO on
-trial evidence only: 66454f9 takes the earliest clock leaves later by
-threshold voltage on the routed parasitics, and 60e1d0b counts the
-partitions' input pins in the last repeater scan. No make from an empty
-folder has run at either; their trial figures are given apart below.
+clone at commit 8bea087, followed by `make tap-spread` and `make handoff`.
+Both partitions give SIGNOFF PASS, and their databases and views equal
+r15's byte for byte. At r17 the top's trunk and bar are routed by the
+flow's own guides on M6 and M7 (commit 8bea087), and the commits of the
+last session (the early-leaf step and the partition pins in the repeater
+scan) run in a make for the first time.
 
-On r15 every check of sign-off passes at the top except the two listed in
+On r17 every check of sign-off passes at the top except the two listed in
 signoff/pending: the static drop (5.05% VDD / 4.67% VSS against 2.5%, a
 tool limitation, below) and the mutant bar (25 of 30 against 26). With its
 pending rows as committed, sign-off's verdict at the top is SIGNOFF OPEN,
-not PASS. The project's own checks pass at the top except flat timing,
-whose misses are all pending rows: the clk skew (105.1 ps at SS against
-100), the tap spread (28.7 / 32.3 ps against 20) and the partitions' budgets
-(up to 11.3 ps at SS, 8.9 ps of hold at FF).
-
-On r15's route database, with commands as make runs them, the two later
-commits gave (trials 1 and 3 of r15): sign-off's slack, electrical and
-clocks checks pass (setup +9.0 ps, hold +3.2 ps), clk skew 98.2 ps at SS,
-and the banks' budgets at SS met; the tap spread (27.6 / 31.7 ps),
-resolve's input budget at SS (11.2 ps) and the hold shares at FF stay open.
+not PASS. The project's own checks pass at the top except flat timing.
+Flat timing now meets the tap spread (5.1 / 15.3 ps against 20; 28.7 /
+32.3 ps in r15) and the banks' budgets at SS, but the clk insertion at SS
+came to 606.2 ps against 595 (574.0 ps in r15), with a skew of 134.5 ps:
+the AXI registers' branch starts at the divider tap beside the root, and
+the trunk's new spine, laid level with the tap buffers 19 um north of the
+root, made that tap 28.7 ps later. `make signoff` therefore ended with an
+error at r17 (flat timing failed on the insertion, which was not pending, and
+on four pending rows that now pass); both are set right in signoff/pending
+at the commit that records r17. The fix (the trunk's spine level with the
+root) is not in a make yet. Also open: the partitions' hold shares at FF
+(up to 7.5 ps) and resolve's `line_valid` inputs at SS (11.1 ps).
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r15 |
-| tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r15 |
-| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (pending) | r15 |
+| tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r17 |
+| tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r17 |
+| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (pending) | r17 |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +8.6 ps, bank +10.0 ps, top +5.6 ps | r15 |
-| hold slack, extracted | 0 or better | resolve +5.3 ps, bank +3.5 ps, top +1.2 ps | r15 |
-| clock-pin slew at TT | at most 60 ps | met at every level | r15 |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 302.4 ps, resolve 300.5 ps | r15 |
-| clock insertion, flat, SS | at most 595 ps | 574.0 ps | r15 |
-| clock skew, flat, SS and FF | at most 100 ps | 105.1 ps at SS (pending; 98.2 ps in trial 3 at 60e1d0b), 87.2 ps at FF; clk_axi 87.9 and 66.9 ps | r15 |
-| H-tree tap spread, SS and FF | at most 20 ps | 28.7 and 32.3 ps in flat timing (pending) | r15 |
-| static drop | top 2.5%, partitions 0.5% | bank 0.36%, resolve 0.26%; top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions` | r15 |
-| utilization | bank 54%, resolve 50% | 57.5%, 54.9% after tree and hold repair | r15 |
-| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 0.9% | r15 |
-| hold buffers | under 10% of cell area | bank 8.50%, resolve 6.95%, top 8.50% | r15 |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r15 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r15 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +8.6 ps, bank +10.0 ps, top +10.0 ps | r17 |
+| hold slack, extracted | 0 or better | resolve +5.3 ps, bank +3.5 ps, top +4.6 ps | r17 |
+| clock-pin slew at TT | at most 60 ps | met at every level | r17 |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 302.4 ps, resolve 300.5 ps | r17 |
+| clock insertion, flat, SS | at most 595 ps | 606.2 ps (pending; the AXI registers behind the divider tap) | r17 |
+| clock skew, flat, SS and FF | at most 100 ps | 134.5 ps at SS (pending; the top's registers without the AXI ones 93.5 ps), 78.3 ps at FF; clk_axi 95.4 and 70.8 ps | r17 |
+| H-tree tap spread, SS and FF | at most 20 ps | 5.1 and 15.3 ps in flat timing | r17 |
+| static drop | top 2.5%, partitions 0.5% | bank 0.36%, resolve 0.26%; top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions` | r17 |
+| utilization | bank 54%, resolve 50% | 57.5%, 54.9% after tree and hold repair | r17 |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 1.1% | r17 |
+| hold buffers | under 10% of cell area | bank 8.50%, resolve 6.95%, top 8.27% | r17 |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r17 |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r17 |
 | lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (pending) | r15 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (pending) | r17 |
 
-Every figure of the tables comes from r15 (commit 1cc0656) unless it names a
-trial; runs/signoff.csv holds sign-off's own. No
+Every figure of the tables comes from r17 (commit 8bea087); runs/signoff.csv
+holds sign-off's own. No
 release has been made: release 1.0 waits for a top that is signed off.
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
@@ -135,7 +133,7 @@ signoff/pending with its figure. Beyond those rows:
   partition's current spread over the via stacks that land on its pins. It
   reproduces sign-off's figure exactly when it keeps sign-off's attachment,
   and its planted faults (`make ir-partitions-fault`) fail it. Tried again
-  on r13c, r14a, r14b and r15 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
+  on r13c, r14a, r14b, r15 and r17 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - Sign-off's bench may not look inside the design, so the SRAM read count
@@ -143,36 +141,31 @@ signoff/pending with its figure. Beyond those rows:
   mutant of the read enable stuck at 1 survives there. Sign-off's own
   analysis of reads that no output uses did not set that mutant aside (its
   proof reports a difference in its first frame); why was not found.
-- The routed H-tree does not keep the clock stage's balance: the bar's arms,
-  mostly wire routed on M6 and M7, arrive 25 to 40 ps earlier than the
-  estimate on M5's resistance that the clock stage balances on, and the taps
-  behind delay cells about 20 ps later (75.5 ps of spread at SS before the
-  tap-balance stage in r13b, 28.7 ps in r15's flat timing). After the swaps
-  the east arm stays 17 ps ahead of the west one: the bar is one net of three
-  pins, and the router branched it 40 um short of the channel, so the west
-  arm runs 41 um on M5 and the east arm 43 um on M4 (r15). Two-pin arms
-  brought the routed taps to 9.6 / 19.6 ps after the swaps in trial 4 of
-  r15, but the tree came about 40 ps later (latest register 593.8 ps against
-  595), so they are not adopted. Estimating the top's clock wires with M7's
-  resistance was tried on the clock stage alone and not routed.
+- The routed H-tree does not keep the clock stage's balance: the clock
+  stage balances the taps on an estimate with M5's resistance, and routed,
+  the taps spread over 39.3 ps at SS before the tap-balance stage in r17
+  (75.5 ps in r13b). The stage's threshold-voltage swaps bring them to 4.8 /
+  11.7 ps, and flat timing reads 5.1 / 15.3 ps (r17). The global router
+  keeps the top's clock layers (M6 and M7) for neither the trunk nor the
+  bar (r11, r15), so the route stage gives those two nets guides of its own
+  (commit 8bea087): in r15 the bar had branched 40 um short of the channel
+  and its arms had arrived 17 ps apart.
+- The trunk's guides of 8bea087 lay its spine level with the tap buffers,
+  19 um north of the root, and the divider tap beside the root then came
+  28.7 ps later, so the AXI registers reached 606.2 ps at SS against 595
+  (r17). Laying the spine level with the root is the fix; it has not run in
+  a make.
 - The AXI registers on two leaves of the tree lie in two groups 130 um apart,
   which the clock stage's split by halves does not separate; the slow ECO
   session splits those leaves again once extracted (a buffer for each
   group, fed from the driver's input). Splitting them at the clock stage
   by location would need no ECO step; not tried.
-- The clk skew at SS (105.1 ps in r15) is set by eleven ingress control
-  registers 13 ps ahead of all others on two leaves of the led port tap;
-  commit 66454f9 takes them later by threshold voltage (95.7 ps in trial 1),
-  not yet in a make from an empty folder.
-- The partitions' input pins have no slew limit in their timing views, and
-  up to 573 ps of slew at SS reached them in r15; commit 60e1d0b counts them
-  in the last repeater scan (trial 3), not yet in a make from an empty
-  folder.
+- The early-leaf step of the tap-balance stage follows the latest register:
+  in r17 it took 26 leaves of the ingress later (32 swaps), which narrows
+  the lead that the fragment inputs' hold relies on; the top's hold buffers
+  stayed at 8.27% of its cell area.
 - The top's ECO detailed route has met pins without access point (DRT-1231)
   on scan flops and routes their nets again; none occurred in r13 or r14.
-- The global router leaves the clock layers (M6 and M7) that the top sets for
-  its tree: the trunk and the bar's arms run partly on M2 to M4 (r11); the
-  routed taps are balanced again by threshold voltage instead.
 - Flat timing counts the top's port delays from a register chosen among all
   levels' registers.
 - The four-state simulation models the asynchronous clear of the

@@ -835,10 +835,13 @@ In the make of run r17 flat timing read the taps at 5.1 ps (SS) and 15.3 ps
 the root, so the divider tap beside the root reached the trunk through the
 spine and back, and came 28.7 ps later than in r15; the AXI registers
 behind it reached 606.2 ps at SS against the 595 ps of flat timing. The
-fix is to lay the trunk's spine level with its driver, the root, so that
+trunk's spine is therefore laid level with its driver, the root, so that
 the divider tap and the bar's driver join it where they stand and the taps
-in the strip take M7 columns up to their buffers; it is not yet part of the
-flow.
+in the strip take M7 columns up to their buffers. On a copy of r17's build
+folder (run r17, trial 2) the divider tap then came 14.2 ps earlier than in
+r17 (88.4 against 102.6 ps at SS; 73.8 ps in r15), the taps spread over
+12.2 ps at both corners after the swaps, and after the slow ECO session the
+latest register of ``clk`` stood at 580.5 ps. No make has run with it yet.
 
 The same stage then takes the earliest register leaves later. The clock
 stage's leaf balance leaves a leaf up to its 12 ps step ahead of its tap's

@@ -40,14 +40,20 @@ Timeline
        It ran to its end without a restart, and its checkout did not move.
    * - 12:32
      - 8bea087
-     - r17: make ended with exit 2 (below); ``make tap-spread`` and
+     - r17: make stopped with an error in flat timing (below);
+       ``make tap-spread`` and
        ``make handoff`` passed.
+   * - 12:34 to 14:15
+     - trial 2
+     - On a copy of r17's build folder, the trunk's spine beside the root,
+       from the top's clock stage through the slow ECO session; the later
+       sessions were stopped unfinished when this session's work landed.
 
 Trial 1: guides for the trunk and the bar (decided 8bea087)
 ===========================================================
 
 In r15 the global router kept the clock layers for neither net: the guides
-of ``htree_trunk`` ran 90 um on M2 and 76 um on M4 along the strip, and
+of ``htree_trunk`` ran 87 um on M2 and 76 um on M4 along the strip, and
 those of ``htree_arms`` branched at y = 53 um, 40 um short of the channel,
 with the west arm 41 um up on M5 and the east arm 43 um along on M4
 (``6_grt.odb`` of r15, read by a script). After the route stage's last
@@ -162,13 +168,80 @@ below it add the same delay in both runs. The trunk's spine of 8bea087
 runs level with the tap buffers, at gcell row 36 (y = 20 um), 19 um north
 of the root, so the divider tap's input, beside the root, reaches the trunk
 through the spine and back, as does the bar's driver. The fix puts the
-trunk's spine level with its driver, the root (gcell row 2); trial 2 of
-this record runs it (below, if it ended in time).
+trunk's spine level with its driver, the root (gcell row 2); trial 2 runs
+it (below).
 
 The hold shares at FF stay short (``u_resolve`` 210 inputs, worst 7.5 ps,
 the banks' fragment inputs up to 2.3 ps) and resolve's ``line_valid``
 inputs 11.1 ps over its input share at SS; signoff/pending gives the
 figures and what is known of their causes.
+
+Trial 2: the trunk's spine level with the root (adopted)
+========================================================
+
+On a copy of r17's build folder, the flow of 8bea087 with the trunk's
+spine laid along the root's gcell row, run by ``make signoff-build`` from
+the top's clock stage on (14 threads, from 12:34; the code is the
+committed one but for one comment). Routing ended with 0 violations. The
+tap-balance stage::
+
+   Tap balance before SS: west 180.4, east 177.8, resolve 216.5, logic_west 206.2, logic 197.5, logic_east 200.6, ports 216.1
+   Tap balance before FF: west 114.4, east 112.2, resolve 121.4, logic_west 124.7, logic 107.7, logic_east 118.3, ports 129.2
+   Tap balance after: spread 12.2 / 12.2 ps
+   10 threshold-voltage swaps on the taps' branches, 46 on early register leaves
+
+A timing session at SS (run by hand, the same for each database) read the
+AXI branch and the registers' arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late arrival at SS
+     - r15, tap stage
+     - r17, tap stage
+     - trial 2, tap stage
+     - trial 2, slow ECO session
+   * - ``htree_root/Y``
+     - 36.4 ps
+     - 39.6 ps
+     - 42.3 ps
+     - 42.3 ps
+   * - ``htree_divider/Y``
+     - 73.8 ps
+     - 102.6 ps
+     - 88.4 ps
+     - 88.3 ps
+   * - ``htree_bar/Y``
+     - 80.9 ps
+     - 117.2 ps
+     - 103.1 ps
+     - 102.9 ps
+   * - AXI registers, mean / latest
+     - 506.0 / 572.9 ps
+     - 534.2 / 600.4 ps
+     - 519.9 / 586.0 ps
+     - 516.4 / 573.2 ps
+   * - latest register of clk
+     - 572.9 ps
+     - 600.4 ps
+     - 586.0 ps
+     - 580.5 ps
+
+The spine beside the root takes half of r17's delay off the divider tap;
+the other half stays. The root's own output is 5.9 ps later than in r15
+(42.3 against 36.4 ps), and the likely reason, not examined further, is
+that it now drives the whole trunk on M6, where in r15 the resistive M2 and
+M4 wire screened the far loads from the taps near the root.
+After the slow ECO session's leaf splits, the latest register of clk stood
+at 580.5 ps at SS, inside the 595 ps of flat timing (r17's final
+database: 606.2 ps). The tap-balance stage's early-leaf step, which
+follows the latest register at the tap stage (586.0 ps there), took 46
+leaves of the ingress later. The slow session's routing left 220
+violations for the fast session to clear, as in r17 (187). The three last
+ECO sessions, sign-off and flat timing had not ended when this record was
+written, so the trial's final figures are not known; the change is adopted
+on the tap-stage and slow-session figures above, and the pending rows of
+the clk insertion and skew keep r17's figures until a make has run with it.
 
 runs/tbuf_final.png and runs/tbuf_final_small.png are r17's routed layout:
 the flow's final.png, scaled to 1600 and 800 pixels wide with ImageMagick
@@ -178,7 +251,8 @@ Not done
 ========
 
 - No make from an empty folder has run with the trunk's spine beside the
-  root.
+  root (commit after f89e1fe), and trial 2 did not reach its end in this
+  record.
 - Release 1.0 was not made; the top is not signed off (mutants and the
   drop's tool row stay open).
 - The clk insertion and skew at SS, ``u_resolve``'s input budget at SS and

@@ -82,16 +82,19 @@ proc repair_scan_mode_hold {} {
 }
 
 # Route guides of the H-tree's trunk and bar on M6 and M7
-# The global router kept the clock layers for neither net: in run r15 the trunk ran 90 um on M2 and 76 um
+# The global router kept the clock layers for neither net: in run r15 the trunk ran 87 um on M2 and 76 um
 # on M4 along the strip, and the bar branched 40 um short of the channel, so that the west arm ran 41 um
 # up on M5 and the east arm 43 um along on M4. Routed so, the strip's far taps came late at FF by their
 # wire, the east arm 17 ps ahead of the west one at both corners, and the taps spread over 25.5 ps at SS
 # and 27.9 ps at FF after the tap-balance stage. After the global route, each of the two nets gets the
 # guides of a comb instead: a spine on M6 along one gcell row, an M7 column from each pin to it, and a
 # stack of via guides from M1 to M7 in each pin's gcell. The trunk's spine runs along the strip level with
-# the tap buffers, and the bar's along the channel between the bank rows level with the two bar ends, from
-# an M7 column that rises from the bar's driver over resolve, so that the two arms are mirror images.
-# Spine and columns are three gcells wide, so that the router can pass the power grid's via stacks.
+# its driver, the root at the clk pin, and the bar's along the channel between the bank rows level with
+# the two bar ends, from an M7 column that rises from the bar's driver over resolve, so that the two arms
+# are mirror images. Spine and columns are three gcells wide, so that the router can pass the power grid's
+# via stacks. With the trunk's spine level with the tap buffers 19 um north of the root (run r17), the
+# divider's branch beside the root went up to the spine and back, 28.7 ps later at SS, and the AXI
+# registers at the end of the channel came up to 606.2 ps against the 595 ps of flat timing.
 proc clock_guide {net layer via ix0 iy0 ix1 iy1} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -134,13 +137,7 @@ proc comb_guides {net spine_row} {
 proc hook_route_guides {} {
     set block [ord::get_db_block]
     set trunk [$block findNet htree_trunk]
-    set rows {}
-    foreach iterm [$trunk getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend rows [lindex [gcell_of $iterm] 1]
-        }
-    }
-    comb_guides $trunk [tcl::mathfunc::max {*}$rows]
+    comb_guides $trunk [lindex [gcell_of [$trunk getFirstOutput]] 1]
     set ends [lmap name {htree_west htree_east} {lindex [gcell_of [[$block findInst $name] findITerm A]] 1}]
     comb_guides [$block findNet htree_arms] [expr {([lindex $ends 0] + [lindex $ends 1]) / 2}]
 }

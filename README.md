@@ -35,7 +35,8 @@ root, made that tap 28.7 ps later. `make signoff` therefore ended with an
 error at r17 (flat timing failed on the insertion, which was not pending, and
 on four pending rows that now pass); both are set right in signoff/pending
 at the commit that records r17. The fix (the trunk's spine level with the
-root) is not in a make yet. Also open: the partitions' hold shares at FF
+root) is committed after the r17 record on a partial trial (trial 2 in
+runs/r17_closure_make.rst) and is not in a make yet. Also open: the partitions' hold shares at FF
 (up to 7.5 ps) and resolve's `line_valid` inputs at SS (11.1 ps).
 
 | level | sign-off verdict | misses | run |
@@ -153,8 +154,10 @@ signoff/pending with its figure. Beyond those rows:
 - The trunk's guides of 8bea087 lay its spine level with the tap buffers,
   19 um north of the root, and the divider tap beside the root then came
   28.7 ps later, so the AXI registers reached 606.2 ps at SS against 595
-  (r17). Laying the spine level with the root is the fix; it has not run in
-  a make.
+  (r17). The commit after the r17 record lays the spine level with the
+  root; on a copy of r17's build folder (trial 2 of r17) the latest
+  register stood at 580.5 ps after the slow ECO session, but the trial did
+  not reach its end, and no make has run with it.
 - The AXI registers on two leaves of the tree lie in two groups 130 um apart,
   which the clock stage's split by halves does not separate; the slow ECO
   session splits those leaves again once extracted (a buffer for each
@@ -179,7 +182,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 11 minutes on 8 threads; 378 s in a clean clone with an empty HOME at commit d6e6fa2) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 11 minutes on 8 threads; 515 s in a clean clone with an empty HOME at commit f89e1fe, beside a layout run) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

@@ -236,7 +236,12 @@ After the slow ECO session's leaf splits, the latest register of clk stood
 at 580.5 ps at SS, inside the 595 ps of flat timing (r17's final
 database: 606.2 ps). The tap-balance stage's early-leaf step, which
 follows the latest register at the tap stage (586.0 ps there), took 46
-leaves of the ingress later. The slow session's routing left 220
+leaves of the ingress later. The skew stays over: after the slow session
+the top's own registers spanned 474.8 to 580.5 ps at SS (105.7 ps), the
+early end on ingress leaves whose drivers are already at RVT
+(``clkbuf_leaf_11`` and ``12_u_ingress.entry1_clk``), the late end on one
+leaf of the logic tap (``htree_leaf_122471``: ``px_last``, lane and
+``cfg_clear_color`` registers). The slow session's routing left 220
 violations for the fast session to clear, as in r17 (187). The three last
 ECO sessions, sign-off and flat timing had not ended when this record was
 written, so the trial's final figures are not known; the change is adopted

@@ -156,8 +156,9 @@ signoff/pending with its figure. Beyond those rows:
   28.7 ps later, so the AXI registers reached 606.2 ps at SS against 595
   (r17). The commit after the r17 record lays the spine level with the
   root; on a copy of r17's build folder (trial 2 of r17) the latest
-  register stood at 580.5 ps after the slow ECO session, but the trial did
-  not reach its end, and no make has run with it.
+  register stood at 580.5 ps after the slow ECO session (the skew of the
+  top's own registers 105.7 ps, the ingress leaves' drivers already at
+  RVT), but the trial did not reach its end, and no make has run with it.
 - The AXI registers on two leaves of the tree lie in two groups 130 um apart,
   which the clock stage's split by halves does not separate; the slow ECO
   session splits those leaves again once extracted (a buffer for each
@@ -182,7 +183,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 11 minutes on 8 threads; 515 s in a clean clone with an empty HOME at commit f89e1fe, beside a layout run) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 11 minutes on 8 threads; 447 s in a clean clone with an empty HOME at commit 922e634, beside a layout run) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

@@ -47,7 +47,7 @@ Timeline
      - trial 2
      - On a copy of r17's build folder, the trunk's spine beside the root,
        from the top's clock stage through the slow ECO session; the later
-       sessions were stopped unfinished when this session's work landed.
+       sessions were stopped unfinished when this record was committed.
 
 Trial 1: guides for the trunk and the bar (decided 8bea087)
 ===========================================================
@@ -139,7 +139,7 @@ are removed. New is the clk insertion, 606.2 ps at SS against 595 ps, and
 with it the skew, 134.5 ps: ``make tap-spread`` puts the top's own
 registers at 471.7 to 565.2 ps (93.5 ps) and the AXI registers at 510.8 to
 606.2 ps, their mean 25.1 ps after the core's (-11.6 ps in r15). A timing
-session of the final database (run by hand, SS alone) lists the AXI
+session of the final database (outside make, SS alone) lists the AXI
 registers by arrival; the last ten sit behind the clock leaf buffers that
 the slow ECO session splits along the channel (``eco_clock_leaf_0`` to
 ``3``, 576 to 606 ps), and their clock path against r15's:
@@ -190,7 +190,7 @@ tap-balance stage::
    Tap balance after: spread 12.2 / 12.2 ps
    10 threshold-voltage swaps on the taps' branches, 46 on early register leaves
 
-A timing session at SS (run by hand, the same for each database) read the
+A timing session at SS (outside make, the same for each database) read the
 AXI branch and the registers' arrivals:
 
 .. list-table::

@@ -840,8 +840,9 @@ the divider tap and the bar's driver join it where they stand and the taps
 in the strip take M7 columns up to their buffers. On a copy of r17's build
 folder (run r17, trial 2) the divider tap then came 14.2 ps earlier than in
 r17 (88.4 against 102.6 ps at SS; 73.8 ps in r15), the taps spread over
-12.2 ps at both corners after the swaps, and after the slow ECO session the
-latest register of ``clk`` stood at 580.5 ps. No make has run with it yet.
+12.2 ps at both corners after the swaps, and the latest register of
+``clk`` stood at 580.5 ps after the slow ECO session and at 591.1 ps after
+the slew session. No make has run with it yet.
 
 The same stage then takes the earliest register leaves later. The clock
 stage's leaf balance leaves a leaf up to its 12 ps step ahead of its tap's

@@ -241,9 +241,13 @@ the top's own registers spanned 474.8 to 580.5 ps at SS (105.7 ps), the
 early end on ingress leaves whose drivers are already at RVT
 (``clkbuf_leaf_11`` and ``12_u_ingress.entry1_clk``), the late end on one
 leaf of the logic tap (``htree_leaf_122471``: ``px_last``, lane and
-``cfg_clear_color`` registers). The slow session's routing left 220
-violations for the fast session to clear, as in r17 (187). The three last
-ECO sessions, sign-off and flat timing had not ended when this record was
+``cfg_clear_color`` registers). After the slew session the AXI registers
+were later again, at 520.5 ps mean and 591.1 ps latest (the top's own
+registers 474.8 to 591.1 ps, 116.4 ps), 3.9 ps inside the insertion limit
+before the last hold session; why they moved 17.9 ps in the fast and slew
+sessions was not examined. The slow session's routing left 220
+violations for the fast session to clear, as in r17 (187). The last ECO
+session, sign-off and flat timing had not ended when this record was
 written, so the trial's final figures are not known; the change is adopted
 on the tap-stage and slow-session figures above, and the pending rows of
 the clk insertion and skew keep r17's figures until a make has run with it.

@@ -156,9 +156,11 @@ signoff/pending with its figure. Beyond those rows:
   28.7 ps later, so the AXI registers reached 606.2 ps at SS against 595
   (r17). The commit after the r17 record lays the spine level with the
   root; on a copy of r17's build folder (trial 2 of r17) the latest
-  register stood at 580.5 ps after the slow ECO session (the skew of the
-  top's own registers 105.7 ps, the ingress leaves' drivers already at
-  RVT), but the trial did not reach its end, and no make has run with it.
+  register stood at 580.5 ps after the slow ECO session and at 591.1 ps
+  (an AXI register) after the slew session, 3.9 ps inside the limit, with
+  the top's own registers 116.4 ps apart (the ingress leaves' drivers
+  already at RVT); the trial did not reach its end, and no make has run
+  with it.
 - The AXI registers on two leaves of the tree lie in two groups 130 um apart,
   which the clock stage's split by halves does not separate; the slow ECO
   session splits those leaves again once extracted (a buffer for each

@@ -21,6 +21,7 @@ if {$place_timing_driven} {
 } else {
     global_placement -density $place_density
 }
+run_hook global_place
 
 # Stitch scan chains by location
 source flow/scan_stitch.tcl

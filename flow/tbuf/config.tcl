@@ -45,3 +45,36 @@ set place_density 0.50
 # and the same netlist after the stage's repairs, with setup met at SS on the placement estimate.
 set place_timing_driven 0
 set scan_band_height 5.4
+
+# Keep the AXI registers in the west channel
+# The placer drew seven configuration registers (bits 0 to 2 and 5 of clear_color and depth_tol) east
+# of resolve toward their east loads, while the other 91 AXI registers lie in the west channel by the
+# AXI pins. The AXI tree then crossed resolve to reach them, and they came 30 to 37 ps after every
+# other AXI register (585.0 to 591.1 against 554.2 ps at SS, run r17 trial 2), which set the latest
+# clk register and the skew. Each AXI register east of the west banks moves to the channel's east
+# end before the scan chains are stitched, and its nets run the channel as the other bits' do.
+proc hook_global_place {} {
+    set block [ord::get_db_block]
+    set axi_clock [[[$block findInst u_clkgen.u_axi_mux.u_mux] findITerm Y] getNet]
+    set south [[$block findInst u_bank2] getBBox]
+    set north [[$block findInst u_bank0] getBBox]
+    set east_end [$south xMax]
+    set channel_y [expr {([$south yMax] + [$north yMin]) / 2}]
+    set moved 0
+    foreach iterm [$axi_clock getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm getIoType] != "INPUT" || ![regexp {^(SDF|DFF)} [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x + [$master getWidth] <= $east_end} {
+            continue
+        }
+        $inst setLocation [expr {$east_end - (1 + $moved) * [$master getWidth]}] $channel_y
+        puts [format "Placement: AXI register %s from (%.1f, %.1f) into the west channel" [$inst getName] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr moved
+    }
+    puts "Placement: $moved AXI registers moved into the west channel"
+}

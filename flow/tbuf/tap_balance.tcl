@@ -206,14 +206,14 @@ proc slower_vt {master_name} {
     }
     return [[ord::get_db] findMaster $stem[dict get {SL L L R} $vt]]
 }
-proc register_leaves {} {
+proc register_leaves {{with_axi 0}} {
     set leaves [dict create]
     set axi [dict create]
     foreach pin [register_clock_pins clk_axi] {
         dict set axi [get_full_name $pin] 1
     }
     foreach pin [register_clock_pins clk] {
-        if {[dict exists $axi [get_full_name $pin]]} {
+        if {!$with_axi && [dict exists $axi [get_full_name $pin]]} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
@@ -257,7 +257,55 @@ proc balance_early_leaves {} {
     }
     return $swaps
 }
+
+# Late clock leaves, by threshold voltage
+# The clock stage's leaf balance holds an early leaf back with a copy of its driver ahead of it, and
+# four such copies below the logic tap (BUFx8, 24 registers each) came 20 ps after every other leaf
+# once routed, up to 576.7 ps at SS against the earliest register's 475.7 ps (run r17 trial 2), while
+# the early ingress leaves were at RVT already, so the early-leaf step could not close the gap. Each
+# leaf whose latest register lies more than the skew limit less the margin after the earliest register
+# of clk, the AXI registers included, takes one cell at a time one threshold voltage faster, from its
+# driver up its chain of single-load buffers. This runs after the early-leaf step, from the earliest
+# register that step leaves.
+proc faster_vt {master_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem vt]} {
+        return "NULL"
+    }
+    return [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
+}
+proc leaf_latest {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+}
+proc balance_late_leaves {} {
+    set leaves [register_leaves 1]
+    set earliest [tcl::mathfunc::min {*}[lmap pin [concat {*}[dict values $leaves]] {late_arrival $pin}]]
+    set threshold [expr {$earliest + $::leaf_skew_limit_ps - $::leaf_skew_margin_ps}]
+    set swaps 0
+    dict for {name pins} $leaves {
+        set latest [leaf_latest $pins]
+        if {$latest <= $threshold} {
+            continue
+        }
+        set before $latest
+        foreach inst [leaf_chain [[ord::get_db_block] findInst $name]] {
+            while {$latest > $threshold} {
+                set master [faster_vt [[$inst getMaster] getName]]
+                if {$master == "NULL"} {
+                    break
+                }
+                $inst swapMaster $master
+                incr swaps
+                set latest [leaf_latest $pins]
+                puts [format "Leaf %s: %s to %s, latest register %.1f ps" $name [$inst getName] [$master getName] $latest]
+            }
+        }
+        puts [format "Leaf %s: %d registers from %.1f to %.1f ps at the slow corner, the earliest register at %.1f ps" \
+            $name [llength $pins] $before $latest $earliest]
+    }
+    return $swaps
+}
 set leaf_swaps [balance_early_leaves]
+set late_leaf_swaps [balance_late_leaves]
 
 # Setup ECO by threshold voltage ahead of the hold repairs
 # A cell moved one Vt down is faster at every corner, and the slow session of the ECO did it after the
@@ -272,7 +320,7 @@ if {[file exists $report_dir/route_drc.rpt]} {
     file copy -force $report_dir/route_drc.rpt $report_dir/eco_drc_7_taps.rpt
 }
 set report [open $report_dir/tap_balance.rpt w]
-puts $report "$swaps threshold-voltage swaps on the taps' branches, $leaf_swaps on early register leaves"
+puts $report "$swaps threshold-voltage swaps on the taps' branches, $late_leaf_swaps on late and $leaf_swaps on early register leaves"
 foreach scene $scenes value [spreads] {
     puts $report [format "%s: %s; spread %.1f ps" $scene \
         [join [lmap tap $taps {format "%s %.1f" $tap [tap_arrival $tap $scene]}] ", "] $value]

@@ -139,9 +139,14 @@ signoff/pending with its figure. Beyond those rows:
   them and reads 0.36%, which judges nothing.
 - Sign-off's bench may not look inside the design, so the SRAM read count
   (tb/tbuf_reads_tb.sv, `make sim-reads`) runs outside sign-off, and the
-  mutant of the read enable stuck at 1 survives there. Sign-off's own
-  analysis of reads that no output uses did not set that mutant aside (its
-  proof reports a difference in its first frame); why was not found.
+  mutant of the read enable stuck at 1 survives there. Simulated beside the
+  unchanged design on the same inputs (the bench runs and 10 million random
+  cycles with resets, a one-off comparison that is not kept), that mutant
+  changed no output with scan_en at 0, and px_data only with scan_en at 1,
+  where the clock gates open. Sign-off did not set it aside (its proof
+  reports a difference in its first frame); its set-aside for RAM pins names
+  fakeram, OpenRAM and IHP macros, and the slot SRAM is the kit's
+  fakeregfile_128x64, which is the likely reason (not confirmed).
 - The routed H-tree does not keep the clock stage's balance: the clock
   stage balances the taps on an estimate with M5's resistance, and routed,
   the taps spread over 39.3 ps at SS before the tap-balance stage in r17

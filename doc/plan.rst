@@ -862,6 +862,31 @@ so narrows the lead that the fragment inputs' hold relies on (33 ingress
 leaves in trial 4 of r15, whose tree ended at 593.8 ps), so a change that
 moves the late end must be judged with it.
 
+Where the early leaves are already at RVT, the slowest, the late end must
+come in instead. After the early-leaf step the stage takes each leaf whose
+latest register lies more than the skew limit less 6 ps after the earliest
+register of ``clk``, the AXI registers included, one threshold voltage
+faster a cell at a time, up the same chain. On trial 2's routed database
+(run r17, threshold 569.7 ps) three of the four leaf copies below the logic
+tap that the clock stage's leaf balance had added (``BUFx8``, 24 registers
+each) came from 576.7, 572.6 and 572.1 ps to at most 566.9 ps, in one or two
+swaps each, and the fourth (569.0 ps) was already inside.
+
+The AXI registers sit in the channel between the west banks, by the AXI
+pins, except where the placer draws a configuration bit toward loads east of
+resolve: in r17 nine such registers (bits 0 to 3 of ``clear_color`` and
+``depth_tol`` and bit 5 of ``clear_color``) lay at or east of resolve's west
+edge, the AXI tree crossed resolve to reach them, and the six farthest came
+at 585.0 to 591.1 ps at SS after the slew session, against at most 554.2
+ps for the AXI registers in the west channel (trial 2). The placement stage
+therefore moves every AXI register east of the west banks to the west
+channel's east end after global placement, before the scan chains are
+stitched (``hook_global_place`` in ``flow/tbuf/config.tcl``). Their nets then
+run the channel as the other bits' do. After the clock stage the AXI
+registers spread over 509.1 to 516.4 ps on the estimate at SS, against
+537.1 to 604.9 ps without the move (trial 1 of run r19, on r17's
+partitions).
+
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
@@ -1064,6 +1089,35 @@ The minimum of 0 puts the hold check of a boundary path at the receiving
 partition's input register, where it is fixed. The neighbour's flop has a
 clock-to-output of about 35 ps at the fast corner, which covers the 20 ps
 tap spread, and flat timing at both corners confirms each path.
+
+Flat timing counts each share from the mean arrival of the chip's clock at
+the partition's registers, with the top's H-tree derated early and late like
+every other path. A port path therefore loses the tree's early-to-late
+spread below its common point, which the partition alone never sees: 13.1
+ps at FF for resolve and 12.6 ps for a bank in run r17, where resolve's
+``line_data`` inputs came 7.5 ps short of their hold share and the banks'
+fragment inputs 2.3 ps short, although timed alone the same pins met hold
+by +6.7 ps (``line_data[394]``) and +10.0 ps (``frag_color[45]``). Both partition SDCs therefore give ``clk`` a source
+latency of 0 early and 13 ps late once the tree is built, so that the
+partition's own repairs meet every port path with that spread. The source
+latency is common to both ends of a path inside the partition, so its
+register-to-register paths keep their slack (shown on r17's resolve), and
+the timing views leave it out, because the top times its own tree.
+
+Resolve's ``line_valid`` inputs end on the enables of the line registers'
+clock gates, whose clock leads resolve's mean arrival by about 157 ps at SS.
+Hold repair had buffered each of them ahead of its split to
+``line_valid_q``, so the gate's enable took two buffers that it does not
+need, and came 11.1 ps over resolve's input share at SS in flat timing
+(run r17). Resolve's last ECO session connects each gate's enable to the
+output of its port's own buffer, which sign-off requires at every port.
+
+Both partitions rebuilt from their RTL with the two changes (trial 3 of run
+r19) meet sign-off's timing checks: resolve at +9.7 ps setup and +5.2 ps
+hold (+8.6 and +5.3 ps in r17), the bank at +5.1 and +2.4 ps (+10.0 and
++3.5 ps). The price is hold buffers at every port: 7.47% of resolve's cell
+area (6.95%) and 9.66% of the bank's (8.50%), under the limit of 10%. Flat
+timing with them waits for the next make.
 
 
 Cells and SLOTS

@@ -23,6 +23,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Top clock tree
+# At the top, clk reaches the partition's pin through the H-tree, whose cells and wires are derated
+# early and late as well, so every port path loses that spread against the partition's own registers:
+# 13.1 ps at FF for resolve and 12.6 ps for a bank below the tree's common point (run r17), which flat
+# timing counts and the partition alone does not see. The flow times the ports with it once the tree
+# is built. A register-to-register path keeps its slack, since both ends see the same source latency.
+# The timing views leave it out, because the top times its own tree.
+if {[info exists ::clock_tree_built] && ![info exists ::env(TBUF_TIMING_VIEW)]} {
+    set_clock_latency -source -early 0 [get_clocks clk]
+    set_clock_latency -source -late 13 [get_clocks clk]
+}
+
 # Slot SRAMs
 # The kit ships a typical view only, so the SRAM arcs get 10% at every corner.
 set slot_ram [get_lib_cells */fakeregfile_128x64]

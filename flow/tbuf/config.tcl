@@ -47,11 +47,11 @@ set place_timing_driven 0
 set scan_band_height 5.4
 
 # Keep the AXI registers in the west channel
-# The placer drew seven configuration registers (bits 0 to 2 and 5 of clear_color and depth_tol) east
-# of resolve toward their east loads, while the other 91 AXI registers lie in the west channel by the
-# AXI pins. The AXI tree then crossed resolve to reach them, and they came 30 to 37 ps after every
-# other AXI register (585.0 to 591.1 against 554.2 ps at SS, run r17 trial 2), which set the latest
-# clk register and the skew. Each AXI register east of the west banks moves to the channel's east
+# The placer drew nine configuration registers (bits 0 to 3 of clear_color and depth_tol, bit 5 of
+# clear_color) to or past resolve's west edge toward their east loads, while the other AXI registers
+# lie in the west channel by the AXI pins. The AXI tree then crossed resolve to reach them, and the six
+# farthest came 30 to 37 ps after every other AXI register (585.0 to 591.1 against at most 554.2 ps at
+# SS, run r17 trial 2), which set the latest clk register and the skew. Each AXI register east of the west banks moves to the channel's east
 # end before the scan chains are stitched, and its nets run the channel as the other bits' do.
 proc hook_global_place {} {
     set block [ord::get_db_block]

@@ -125,11 +125,11 @@ memory write path must be clocked from the same clock tree as ``clk``. The
 fragment and pixel budgets count from the mean arrival at the block's port
 registers, so you must balance your own tree to that arrival.
 
-In runs r14b and r15 (the same layout, ``make tap-spread``) the top's own core
-registers see ``clk`` at 520.1 ps on average at SS (468.9 to 574.0 ps, a
-spread of 105.1 ps) and at 319.2 ps at FF (301.5 to 352.4 ps, 50.9 ps). The
-spread at SS is over the 100 ps that the plan allows in flat timing; it is
-an open item (see the end of these notes).
+In run r19 (``make tap-spread``) the top's own core registers see ``clk``
+at 496.0 ps on average at SS (450.7 to 544.8 ps, a spread of 94.1 ps) and
+at 288.9 ps at FF (266.7 to 317.6 ps, 50.9 ps). Flat timing of the three
+levels puts every register of ``clk`` within 94.1 ps at SS and 59.3 ps at
+FF.
 
 ``clk_axi`` is ``clk`` divided by two inside the block, and it leaves the
 block on ``axi_clk``. The AXI port budgets count from the forwarded clock at
@@ -139,10 +139,10 @@ your side of the budget. The block brings the ``axi_clk`` edge out at about
 the mean arrival of ``clk_axi`` at its AXI registers, which is what lets the
 hold budget be 0.
 
-In runs r14b and r15 the ``axi_clk`` pin sees the edge 12.0 ps after the AXI
-registers' mean arrival at SS (520.5 against 508.5 ps), 7.6 ps after it at
-TT (369.5 against 361.9 ps) and 4.8 ps after it at FF (286.7 against
-281.9 ps).
+In run r19 the ``axi_clk`` pin sees the edge 20.8 ps after the AXI
+registers' mean arrival at SS (504.0 against 483.2 ps), 12.7 ps after it at
+TT (364.4 against 351.7 ps) and 8.2 ps after it at FF (284.0 against
+275.9 ps).
 
 Every rising edge of ``axi_clk`` follows a rising edge of ``clk``, and the
 paths between the two clocks are timed as single-cycle paths of ``clk``. The
@@ -250,11 +250,12 @@ hand their ports to the top with 30% of the period each (333 ps in func), so
 that the top's wire between two partitions gets 445 ps. You need those
 budgets only if you time a partition on its own views.
 
-In runs r14b and r15 sign-off met setup and hold at every port in func, shift and
-capture at SS, TT and FF (worst setup slack of the top +5.6 ps, worst hold
-slack +1.2 ps, partitions timed by their views). Flat timing of the
-three netlists found partition inputs short of their shares by up to 11.3 ps
-at SS and 8.9 ps of hold at FF; those are open items.
+In run r19 sign-off met setup and hold at every port in func, shift and
+capture at SS, TT and FF (worst setup slack of the top +17.2 ps, worst hold
+slack +4.6 ps, partitions timed by their views). Flat timing of the
+three netlists found resolve's ``line_valid`` inputs 7.7 ps over their setup
+share at SS and partition inputs up to 5.5 ps short of their hold share at
+FF; those are open items.
 
 
 Power
@@ -431,7 +432,10 @@ spread report at each corner.
      - Copies of the flow's SDC of each mode. They source
        ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port
        delays count from, so you need the sign-off installation to read
-       them.
+       them. From commit d04b1fb a partition's SDC also gives ``clk`` a
+       source latency of 0 early and 13 ps late when ``::clock_tree_built``
+       is set and ``TBUF_TIMING_VIEW`` is not, the top tree's spread that
+       the flow times its ports with.
    * - ``LEVEL.pins.txt``
      - The pin order as built, by ``scripts/pin_order.py``
    * - ``tap_spread_SS.txt``, ``_TT``, ``_FF`` (top only)
@@ -458,23 +462,19 @@ arcs related to itself. Time the AXI interface with the netlist, the SPEF and
 Open items
 ==========
 
-The figures of this note come from run r15, a ``make signoff`` from an
-empty build folder at commit 1cc0656, whose databases equal r14b's (the
-top) and r14a's (the partitions) byte for byte; not from a release run: no
-release has been made, since the top is not signed off. signoff/pending
-lists every sign-off miss and every miss of the project's own checks with
-its figure. Open at r15:
+The figures of this note come from run r19, a ``make signoff`` from an
+empty build folder at commit af0ef77 (its project checks rerun by hand),
+whose partitions equal r15's and r17's byte for byte; not from a release
+run: no release has been made, since the top is not signed off.
+signoff/pending lists every sign-off miss and every miss of the project's
+own checks with its figure. Open at r19:
 
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the
   partitions' pins the drop is 1.18% / 2.07% (``make ir-partitions``).
 - The mutant bar at the top: 25 of 30 caught against 26.
-- The skew of ``clk`` across the registers in flat timing, 105.1 ps at SS
-  against 100 ps (87.2 ps at FF); 98.2 ps in a trial of the top's ECO at
-  commit 60e1d0b, which no make from an empty folder has built yet.
-- The spread of the H-tree taps in flat timing, 28.7 ps at SS and 32.3 ps at
-  FF against 20 ps.
-- The partitions' port budgets in flat timing: inputs up to 11.3 ps over
-  their setup share at SS, and up to 8.9 ps short of their hold share at FF
-  (276 inputs of ``u_resolve``). In the same trial the banks' setup shares
-  were met; ``u_resolve/line_valid`` (11.2 ps) and the hold shares were not.
+- The partitions' port budgets in flat timing: resolve's ``line_valid``
+  inputs 7.7 ps over their setup share at SS, and inputs up to 5.5 ps short
+  of their hold share at FF (110 inputs of ``u_resolve``, one of each
+  bank). The partition constraints of commit d04b1fb address both and have
+  not been through a make.

@@ -842,7 +842,7 @@ folder (run r17, trial 2) the divider tap then came 14.2 ps earlier than in
 r17 (88.4 against 102.6 ps at SS; 73.8 ps in r15), the taps spread over
 12.2 ps at both corners after the swaps, and the latest register of
 ``clk`` stood at 580.5 ps after the slow ECO session and at 591.1 ps after
-the slew session. No make has run with it yet.
+the slew session. Run r19 is the first make with it.
 
 The same stage then takes the earliest register leaves later. The clock
 stage's leaf balance leaves a leaf up to its 12 ps step ahead of its tap's
@@ -885,7 +885,9 @@ stitched (``hook_global_place`` in ``flow/tbuf/config.tcl``). Their nets then
 run the channel as the other bits' do. After the clock stage the AXI
 registers spread over 509.1 to 516.4 ps on the estimate at SS, against
 537.1 to 604.9 ps without the move (trial 1 of run r19, on r17's
-partitions).
+partitions). In the make of run r19 flat timing read them at 479.0 to 488.8
+ps at SS, and the ``clk`` registers at 450.7 to 544.8 ps (94.1 ps of skew),
+against 471.7 to 606.2 ps in r17.
 
 .. list-table::
    :header-rows: 1

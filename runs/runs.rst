@@ -311,3 +311,64 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,626 um2 cells
+   * - r18
+     - all
+     - make signoff from an empty folder at c931431, stopped after 20
+       minutes in the partitions' route stages; nothing used
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - r19 trial 1
+     - tbuf
+     - AXI registers kept in the west channel, r17's partitions, top from
+       placement (4 threads), stopped in route; AXI registers 509.1 to
+       516.4 ps at the clock stage (estimate)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not reached
+     - not measured
+   * - r19 trial 2
+     - tbuf
+     - late-leaf step on r17 trial 2's routed database; four leaf copies
+       from up to 576.7 to at most 569.0 ps
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+   * - r19 trial 3
+     - tbuf_bank, tbuf_resolve
+     - both rebuilt with the top tree's spread in their SDCs (d04b1fb);
+       sign-off's timing group only
+     - bank +5.1, resolve +9.7
+     - 0
+     - bank +2.4, resolve +5.2
+     - 0
+     - drc not run
+     - hold buffers 9.66%, 7.47%
+   * - r19
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at af0ef77; sign-off
+     - bank +10.0, resolve +8.6
+     - 0
+     - bank +3.5, resolve +5.3
+     - 0
+     - clean
+     - equal to r17, byte for byte
+   * - r19
+     - tbuf
+     - same make (its checks rerun by hand); sign-off OPEN (drop tool
+       row, mutants); flat timing OPEN: clk insertion 544.8 ps, skew 94.1 /
+       59.3 ps, taps 7.8 / 12.9 ps met
+     - +17.2
+     - 0
+     - +4.6
+     - 0
+     - drc clean, 0 router violations
+     - 2,623 um2 cells

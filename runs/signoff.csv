@@ -2,19 +2,19 @@ name,figure,value
 tbuf,bench_fragments_per_cycle,8
 tbuf,bench_holdoff_cycles,260
 tbuf,bench_resolve_cycles,256
-tbuf,cell_area_um2,2626.38
+tbuf,cell_area_um2,2622.87
 tbuf,core_area_um2,53069.3
 tbuf,die_area_um2,53596.3
 tbuf,excepted_endpoints,36
 tbuf,exceptions,12
-tbuf,hold_slack_ns,0.004566
+tbuf,hold_slack_ns,0.004649
 tbuf,max_delays_ns,11.111
 tbuf,period_ns,1.111
-tbuf,power_mw,344.152
-tbuf,setup_slack_ns,0.010001
+tbuf,power_mw,344.111
+tbuf,setup_slack_ns,0.01717
 tbuf,synth_cells,10275
 tbuf,timed_endpoints,25158
-tbuf,wire_length_um,256027
+tbuf,wire_length_um,256819
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256

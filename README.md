@@ -12,60 +12,65 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the closure pass, and it is not closed. Run r17 (runs/r17_closure_make.rst)
-is an uninterrupted `make signoff` from an empty build folder in a fresh
-clone at commit 8bea087, followed by `make tap-spread` and `make handoff`.
-Both partitions give SIGNOFF PASS, and their databases and views equal
-r15's byte for byte. At r17 the top's trunk and bar are routed by the
-flow's own guides on M6 and M7 (commit 8bea087), and the commits of the
-last session (the early-leaf step and the partition pins in the repeater
-scan) run in a make for the first time.
+This is the closure pass, and it is not closed. Run r19 (runs/r19_closure_make.rst)
+is a `make signoff` from an empty build folder in a fresh clone at commit
+af0ef77. Its flow and sign-off ran uninterrupted; its project checks were
+restarted once, by hand, after a `make tap-spread` started beside the make
+had rewritten the partitions' insertion files and the checks' make began
+the top's flow again from its clock stage (stopped, the files' dates set
+back, then `make signoff-checks`; the final databases are the flow's). Both
+partitions give SIGNOFF PASS and equal r17's byte for byte. At r19 the AXI
+registers stay in the channel between the west banks and the tap-balance
+stage also takes late clock leaves faster (commit af0ef77).
 
-On r17 every check of sign-off passes at the top except the two listed in
+On r19 every check of sign-off passes at the top except the two listed in
 signoff/pending: the static drop (5.05% VDD / 4.67% VSS against 2.5%, a
 tool limitation, below) and the mutant bar (25 of 30 against 26). With its
 pending rows as committed, sign-off's verdict at the top is SIGNOFF OPEN,
-not PASS. The project's own checks pass at the top except flat timing.
-Flat timing now meets the tap spread (5.1 / 15.3 ps against 20; 28.7 /
-32.3 ps in r15) and the banks' budgets at SS, but the clk insertion at SS
-came to 606.2 ps against 595 (574.0 ps in r15), with a skew of 134.5 ps:
-the AXI registers' branch starts at the divider tap beside the root, and
-the trunk's new spine, laid level with the tap buffers 19 um north of the
-root, made that tap 28.7 ps later. `make signoff` therefore ended with an
-error at r17 (flat timing failed on the insertion, which was not pending, and
-on four pending rows that now pass); both are set right in signoff/pending
-at the commit that records r17. The fix (the trunk's spine level with the
-root) is committed after the r17 record on a partial trial (trial 2 in
-runs/r17_closure_make.rst) and is not in a make yet. Also open: the partitions' hold shares at FF
-(up to 7.5 ps) and resolve's `line_valid` inputs at SS (11.1 ps).
+not PASS. The project's own checks pass at every level except flat timing,
+which now meets the clk insertion (544.8 ps at SS against 595; 606.2 ps in
+r17), the skew (94.1 ps at SS and 59.3 ps at FF against 100; 134.5 ps in
+r17) and the tap spread (7.8 / 12.9 ps against 20), and misses only rows
+that are pending: the partitions' hold shares at FF (resolve 110 inputs by
+up to 5.5 ps, one input of each bank by up to 0.6 ps) and resolve's
+`line_valid` inputs at SS (7.7 ps over its input share). The cause of
+both is the top tree's early-to-late spread, which flat timing counts
+against each port share and a partition alone does not see; commit
+d04b1fb gives the partition SDCs that spread and takes resolve's line gate
+enables past their hold buffers. Those partitions met sign-off's timing
+checks when rebuilt alone (trial 3 of r19) and have not been through a
+make. `make signoff` at r19 ended with an error in flat timing only
+because the insertion and skew rows of signoff/pending had come to pass;
+the commit that records r19 removes them, and with it flat timing on r19's
+databases reads OPEN.
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r17 |
-| tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r17 |
-| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (pending) | r17 |
+| tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r19 |
+| tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r19 |
+| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (pending) | r19 |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +8.6 ps, bank +10.0 ps, top +10.0 ps | r17 |
-| hold slack, extracted | 0 or better | resolve +5.3 ps, bank +3.5 ps, top +4.6 ps | r17 |
-| clock-pin slew at TT | at most 60 ps | met at every level | r17 |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 302.4 ps, resolve 300.5 ps | r17 |
-| clock insertion, flat, SS | at most 595 ps | 606.2 ps (pending; the AXI registers behind the divider tap) | r17 |
-| clock skew, flat, SS and FF | at most 100 ps | 134.5 ps at SS (pending; the top's registers without the AXI ones 93.5 ps), 78.3 ps at FF; clk_axi 95.4 and 70.8 ps | r17 |
-| H-tree tap spread, SS and FF | at most 20 ps | 5.1 and 15.3 ps in flat timing | r17 |
-| static drop | top 2.5%, partitions 0.5% | bank 0.36%, resolve 0.26%; top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions` | r17 |
-| utilization | bank 54%, resolve 50% | 57.5%, 54.9% after tree and hold repair | r17 |
-| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 1.1% | r17 |
-| hold buffers | under 10% of cell area | bank 8.50%, resolve 6.95%, top 8.27% | r17 |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r17 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r17 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +8.6 ps, bank +10.0 ps, top +17.2 ps | r19 |
+| hold slack, extracted | 0 or better | resolve +5.3 ps, bank +3.5 ps, top +4.6 ps | r19 |
+| clock-pin slew at TT | at most 60 ps | met at every level | r19 |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 302.4 ps, resolve 300.5 ps | r19 |
+| clock insertion, flat, SS | at most 595 ps | 544.8 ps | r19 |
+| clock skew, flat, SS and FF | at most 100 ps | 94.1 ps at SS, 59.3 ps at FF; clk_axi 9.9 and 7.7 ps | r19 |
+| H-tree tap spread, SS and FF | at most 20 ps | 7.8 and 12.9 ps in flat timing | r19 |
+| static drop | top 2.5%, partitions 0.5% | bank 0.36%, resolve 0.26%; top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions` | r19 |
+| utilization | bank 54%, resolve 50% | 57.5%, 54.9% after tree and hold repair | r19 |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 1.4% | r19 |
+| hold buffers | under 10% of cell area | bank 8.50%, resolve 6.95%, top 8.09% | r19 |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r19 |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r19 |
 | lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (pending) | r17 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (pending) | r19 |
 
-Every figure of the tables comes from r17 (commit 8bea087); runs/signoff.csv
+Every figure of the tables comes from r19 (commit af0ef77); runs/signoff.csv
 holds sign-off's own. No
 release has been made: release 1.0 waits for a top that is signed off.
 
@@ -134,7 +139,7 @@ signoff/pending with its figure. Beyond those rows:
   partition's current spread over the via stacks that land on its pins. It
   reproduces sign-off's figure exactly when it keeps sign-off's attachment,
   and its planted faults (`make ir-partitions-fault`) fail it. Tried again
-  on r13c, r14a, r14b, r15 and r17 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
+  on r13c, r14a, r14b, r15, r17 and r19 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - Sign-off's bench may not look inside the design, so the SRAM read count
@@ -149,32 +154,26 @@ signoff/pending with its figure. Beyond those rows:
   fakeregfile_128x64, which is the likely reason (not confirmed).
 - The routed H-tree does not keep the clock stage's balance: the clock
   stage balances the taps on an estimate with M5's resistance, and routed,
-  the taps spread over 39.3 ps at SS before the tap-balance stage in r17
-  (75.5 ps in r13b). The stage's threshold-voltage swaps bring them to 4.8 /
-  11.7 ps, and flat timing reads 5.1 / 15.3 ps (r17). The global router
+  the taps spread over 30.2 ps at SS before the tap-balance stage in r19
+  (75.5 ps in r13b). The stage's threshold-voltage swaps bring them to 9.6 /
+  11.0 ps, and flat timing reads 7.8 / 12.9 ps (r19). The global router
   keeps the top's clock layers (M6 and M7) for neither the trunk nor the
   bar (r11, r15), so the route stage gives those two nets guides of its own
-  (commit 8bea087): in r15 the bar had branched 40 um short of the channel
-  and its arms had arrived 17 ps apart.
-- The trunk's guides of 8bea087 lay its spine level with the tap buffers,
-  19 um north of the root, and the divider tap beside the root then came
-  28.7 ps later, so the AXI registers reached 606.2 ps at SS against 595
-  (r17). The commit after the r17 record lays the spine level with the
-  root; on a copy of r17's build folder (trial 2 of r17) the latest
-  register stood at 580.5 ps after the slow ECO session and at 591.1 ps
-  (an AXI register) after the slew session, 3.9 ps inside the limit, with
-  the top's own registers 116.4 ps apart (the ingress leaves' drivers
-  already at RVT); the trial did not reach its end, and no make has run
-  with it.
-- The AXI registers on two leaves of the tree lie in two groups 130 um apart,
-  which the clock stage's split by halves does not separate; the slow ECO
-  session splits those leaves again once extracted (a buffer for each
-  group, fed from the driver's input). Splitting them at the clock stage
-  by location would need no ECO step; not tried.
+  (commits 8bea087 and 922e634).
+- The clock stage's tree builder moves the AXI clock mux, which the H-tree
+  script places beside the divider at the clock root, to the root of the
+  AXI registers' tree in the channel (seen in a replay of the clock stage,
+  trial 1 of r19), so the divider flop's output drives about 115 um of wire
+  to the mux (124 ps of slew at SS, r17 trial 2). The pad of the divider's
+  branch takes the delay into account; not changed.
 - The early-leaf step of the tap-balance stage follows the latest register:
-  in r17 it took 26 leaves of the ingress later (32 swaps), which narrows
+  in r19 it took 13 leaves of the ingress later (17 swaps), which narrows
   the lead that the fragment inputs' hold relies on; the top's hold buffers
-  stayed at 8.27% of its cell area.
+  were 8.09% of its cell area. The late-leaf step made no swap in r19.
+- The partition SDCs of commit d04b1fb (the top tree's spread at every
+  port) and resolve's line gate enables have been built only alone (trial 3
+  of r19): the bank's hold buffers then rose to 9.66% of its cell area,
+  near the limit of 10%.
 - The top's ECO detailed route has met pins without access point (DRT-1231)
   on scan flops and routes their nets again; none occurred in r13 or r14.
 - Flat timing counts the top's port delays from a register chosen among all
@@ -190,7 +189,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 11 minutes on 8 threads; 447 s in a clean clone with an empty HOME at commit 922e634, beside a layout run) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 11 minutes on 8 threads; 575 s in a clean clone with an empty HOME at commit d04b1fb, beside a layout run) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

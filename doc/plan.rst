@@ -866,8 +866,8 @@ Where the early leaves are already at RVT, the slowest, the late end must
 come in instead. After the early-leaf step the stage takes each leaf whose
 latest register lies more than the skew limit less 6 ps after the earliest
 register of ``clk``, the AXI registers included, one threshold voltage
-faster a cell at a time, up the same chain. On trial 2's routed database
-(run r17, threshold 569.7 ps) three of the four leaf copies below the logic
+faster a cell at a time, up the same chain. On the routed database of
+trial 2 of run r17 (trial 2 of run r19, threshold 569.7 ps) three of the four leaf copies below the logic
 tap that the clock stage's leaf balance had added (``BUFx8``, 24 registers
 each) came from 576.7, 572.6 and 572.1 ps to at most 566.9 ps, in one or two
 swaps each, and the fourth (569.0 ps) was already inside.

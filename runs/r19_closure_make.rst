@@ -319,3 +319,15 @@ Not run or not checked
   fixed thread count, but its databases were not compared with the first's.
 - The partitions of commit d04b1fb were built alone (trial 3); no top and
   no flat timing have run with them.
+
+Trial 4 (delay cells for the bank's hold repair; not adopted)
+=============================================================
+
+Since trial 3 left the bank's hold buffers at 9.66% of its cell area, the
+bank was rebuilt once more from its RTL with the top's delay cells
+(``HB1xp67`` to ``HB4xp67``) freed for its hold repair (10 threads, a clone
+of d04b1fb with that setting). The hold buffers fell to 1,439 cells, 6.05%
+of the cell area, but hold was not met: the flow's final report read hold
+WNS -15.7 ps at SS and FF together (+1.9 ps in trial 3), with setup +3.7
+ps. Why the repair stopped short (RSZ-0064 at every stage) was not
+examined, and the setting is not committed.

@@ -352,6 +352,16 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc not run
      - hold buffers 9.66%, 7.47%
+   * - r19 trial 4
+     - tbuf_bank
+     - trial 3's bank with the delay cells freed for hold repair; not
+       adopted (flow's final report)
+     - +3.7
+     - 0
+     - -15.7
+     - 0
+     - drc not run
+     - hold buffers 6.05%
    * - r19
      - tbuf_bank, tbuf_resolve
      - make signoff from an empty folder at af0ef77; sign-off

@@ -183,8 +183,8 @@ signoff/pending with its figure. Beyond those rows:
   asserts the resets with an edge at time 0.
 - Hand-off views (`make handoff`) and the pin-order files are built from the
   final databases; release 1.0 has not been made, since the top is not
-  signed off. The integration notes (doc/integration.rst) give r15's
-  figures.
+  signed off. The integration notes (doc/integration.rst) give r19's
+  figures, with a few of r14b and r15 where the layout facts are the same.
 - The route and ECO stage summaries before commit 7db1bd5 timed the
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.

@@ -472,7 +472,7 @@ own checks with its figure. Open at r19:
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the
   partitions' pins the drop is 1.18% / 2.07% (``make ir-partitions``).
-- The mutant bar at the top: 25 of 30 caught against 26.
+- The mutant bar at the top: 25 of 30 caught against 26, open as a tool limitation (sign-off does not set aside the read-enable mutant for the kit's register-file macro, README and signoff/pending give the argument).
 - The partitions' port budgets in flat timing: resolve's ``line_valid``
   inputs 7.7 ps over their setup share at SS, and inputs up to 5.5 ps short
   of their hold share at FF (110 inputs of ``u_resolve``, one of each

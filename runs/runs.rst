@@ -382,3 +382,14 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,623 um2 cells
+   * - r20 trial 1
+     - tbuf
+     - sign-off of the sources (design, bench, mutants) with a top bench
+       that counts slot SRAM reads by a bind; design fails (bench/inside),
+       mutants 26 of 30; not kept
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not measured

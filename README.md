@@ -48,7 +48,7 @@ databases reads OPEN.
 |---|---|---|---|
 | tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r19 |
 | tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r19 |
-| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (pending) | r19 |
+| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (a tool limitation, pending) | r19 |
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -142,16 +142,23 @@ signoff/pending with its figure. Beyond those rows:
   on r13c, r14a, r14b, r15, r17 and r19 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
-- Sign-off's bench may not look inside the design, so the SRAM read count
-  (tb/tbuf_reads_tb.sv, `make sim-reads`) runs outside sign-off, and the
-  mutant of the read enable stuck at 1 survives there. Simulated beside the
+- The mutant bar (25 of 30 caught against 26) is open as a tool
+  limitation. The one survivor over the bar, a lane's slot SRAM read enable
+  stuck at 1, adds reads whose data nothing uses: simulated beside the
   unchanged design on the same inputs (the bench runs and 10 million random
-  cycles with resets, a one-off comparison that is not kept), that mutant
-  changed no output with scan_en at 0, and px_data only with scan_en at 1,
-  where the clock gates open. Sign-off did not set it aside (its proof
-  reports a difference in its first frame); its set-aside for RAM pins names
-  fakeram, OpenRAM and IHP macros, and the slot SRAM is the kit's
-  fakeregfile_128x64, which is the likely reason (not confirmed).
+  cycles with resets, a one-off comparison that is not kept), it changed no
+  output with scan_en at 0, and px_data only with scan_en at 1, where the
+  clock gates open. Sign-off's help sets such a mutant aside for macros with
+  the pin names of a kit's RAM (fakeram, OpenRAM, IHP); the slot SRAM is
+  ASAP7's own fakeregfile_128x64, whose pins are none of those, and sign-off
+  reports a difference in the proof's first frame. A top bench that counted
+  the SRAM reads through a bind into the SRAM model caught it (26 of 30,
+  trial 1 of r20), and sign-off's design check failed that bench, since it
+  reaches inside the design. The read-count bench (tb/tbuf_reads_tb.sv,
+  `make sim-reads`, part of `make sim`) stands in outside sign-off, and its
+  planted fault (`make sim-reads-fault`, in CI) fails it. The other four
+  survivors, in the popcount ranking, change nothing that replacement can
+  meet at five slots (signoff/pending gives the argument).
 - The routed H-tree does not keep the clock stage's balance: the clock
   stage balances the taps on an estimate with M5's resistance, and routed,
   the taps spread over 30.2 ps at SS before the tap-balance stage in r19

@@ -321,6 +321,15 @@ if {[llength $changed] > 0} {
         puts "ECO: placement failed on [llength $unplaced] cells,\
             [clear_fill_near_new_cells $margin $unplaced] fill cells cleared within $margin um of them"
     }
+    # The locked cells are listed again, since a retry destroys fill cells that the list held.
+    # Setting the placement status of a destroyed instance corrupted the database: the fill placement
+    # after a retry then never ended, in the hash table of instance names (the top's slew session, run r20).
+    set placed_before {}
+    foreach inst [$block getInsts] {
+        if {[info exists was_placed([$inst getName])]} {
+            lappend placed_before $inst
+        }
+    }
     foreach net $changed {
         if {[$net getWire] != "NULL"} {
             odb::dbWire_destroy [$net getWire]

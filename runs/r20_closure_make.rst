@@ -52,6 +52,10 @@ Timeline
        ``make -t`` on both partitions' chains and on the top's chain up to
        7_eco_fast (dates only); ``make signoff`` started again in the same
        folder at 23:03 and went on from 7_eco_slew.
+   * - 23:30
+     - 20c2b41
+     - The top's final database; sign-off of the three levels, then the
+       project's checks (ended 00:06).
 
 Trial 1: the read count inside sign-off's bench
 ===============================================
@@ -139,3 +143,114 @@ line in their logs), so the change alters none of their results; ``make
 an earlier slow session (run r11) that had not ended 80 minutes after
 clearing fill around every new cell; whether that was the same fault was
 not examined.
+
+Results
+=======
+
+Sign-off (signoff 1.6d, ``make signoff``'s own runs, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Level
+     - Verdict
+     - Figures and misses
+   * - tbuf_resolve
+     - SIGNOFF PASS, 27 passed
+     - setup +9.7 ps, hold +5.2 ps, cell area 2,926.1 um2; the same layout
+       as trial 3 of r19.
+   * - tbuf_bank
+     - SIGNOFF FAIL, 28 passed, failed routing
+     - setup +5.1 ps, hold +2.4 ps, cell area 2,524.5 um2. One short on M4
+       between a slot SRAM and the net of its own output (below).
+   * - tbuf
+     - SIGNOFF FAIL, 24 passed; failed slack, electrical, levels; open
+       mutants, ir (tool rows)
+     - setup -2.5 ps (one output, scan_out[3], in func at SS), hold +4.7
+       ps, cell area 2,624.9 um2; three pins over the 320 ps slew limit at
+       SS by up to 0.7 ps; levels fails on the bank's verdict. Drop 5.05% /
+       4.67% and mutants 25 of 30, as in r19.
+
+Sign-off's lines for the misses::
+
+    FAIL  routing      5 of 6 items passed, 175 s
+            fail rules/Short/M4: 1 in .../signoff/tbuf_bank/routing/violations.txt: inst:u_lane1.g_slot[4].u_ram.u_macro and u_lane1.g_slot[4].u_ram.read_data[40] at 128.214 43.308 um
+    FAIL  electrical   16 of 19 items passed, 145 s
+            fail slew/func/SS: 3 pins over; worst _09655_/Y 0.3207 ns (at most 0.32), _14975_/A1 0.3204 ns (at most 0.32)
+    FAIL  slack        53 of 54 items passed, 157 s
+            fail output_setup/func/SS: -0.002535 ns (at least 0), u_bank1/scan_out[1] to scan_out[3]; 1 of 184 endpoints miss, by 0.002535 ns in all
+
+The project's checks (``make signoff-checks``):
+
+- check_final: tbuf_bank PASS (SLVT 0.0%, hold buffers 9.66%, utilization
+  57.8% against 54 +/- 5); tbuf_resolve FAIL on utilization, 55.2% of the
+  core against 50 +/- 5 (hold buffers 7.47%; 54.9% in r19); tbuf PASS (SLVT
+  1.1%, hold buffers 8.17%, widest channel 4.32 um).
+- scan-sim PASS at every level (all twelve chains of the top).
+- ir-partitions: 1.18% VDD / 2.07% VSS at worst (u_bank0, u_bank1), as in
+  r19.
+- xsim PASS.
+- Flat timing: every session passes (func setup +4.1 ps at SS, hold +2.4
+  ps at FF; shift and capture hold +2.4 ps at FF); clk skew 88.6 ps at SS
+  and 61.0 ps at FF, clk insertion 550.7 ps at SS, clk_axi skew 10.0 / 7.9
+  ps, its mean 13.7 ps ahead of clk's at SS; tap spread 11.0 ps at SS and
+  16.5 ps at FF. Every port budget row of signoff/pending now passes:
+  resolve's worst input takes 328.1 of its 333.0 ps at SS
+  (line_valid[2], 4.9 ps to spare; 7.7 ps over in r19), and every input
+  meets its hold share at FF (resolve's worst 1.8 ps to spare at
+  line_data[498]; 110 inputs short in r19). The check ended FAIL only
+  because those fifteen rows were still in signoff/pending; the commit
+  after r20 removes them. The partition SDCs of commit d04b1fb are the
+  change that closed them.
+
+Partition insertion from the clk pin at SS, extracted: bank 303.0 ps,
+resolve 303.2 ps.
+
+Diagnosis of the new misses
+===========================
+
+Bank routing short
+------------------
+
+The bank's route stage ended after its last iteration with this one
+violation (reports/route_drc.rpt), and the ECO, which routes such a net
+again, left it as it was (FLW-0071). The net leaves the SRAM's output pin
+rdata_out[40] on the macro's west edge, runs south on an M5 track 0.136 um
+inside the macro's edge and drops a via to M4 at (128.220, 43.308) um,
+inside the macro's M4 obstruction, which begins 0.1 um in from its edge.
+r19's bank, built with the earlier SDCs, routed clean; trial 3 of r19,
+whose layout r20 repeats, ran sign-off's timing group only and so did not
+show it.
+
+Trial 2 (on a copy of r20's bank route database, 6 threads, 23:49 to 00:11):
+the ECO also routed again every signal net whose global route passes within
+1 um of a violation of its input (24 nets beside this one, the SRAM's other
+outputs and inputs around it). The detailed router came back to the same
+single short, at the same place (FLW-0071, "left 1 routing violations"), so
+the change was not kept. The short follows from the path that the router
+gives this net, not from its neighbours' wires; keeping M5 wires off the
+strip just inside the SRAMs' edges, where a via lands in the M4
+obstruction, is the next thing to try, and it needs the bank rebuilt and
+the top built again on it.
+
+With the pending rows of the commit after r20, sign-off's verdicts on r20's
+databases read OPEN for the bank (``--only routing``) and for the top's
+failed groups (``--only slack,electrical,levels``), and check_final reads
+OPEN for resolve's utilization; each run had its own output folder.
+
+Top scan_out setup
+------------------
+
+Path (sign-off, func, SS): 203.7 ps of clock to u_bank1's clk pin, 534.8 ps
+from there to u_bank1/scan_out[1] in the bank's SS view, then four
+buffers over 287.6 ps to scan_out[3], against an output delay of 555 ps.
+Not examined further in this run.
+
+Top slew
+--------
+
+_09655_/Y 320.7 ps, _14975_/A1 320.4 ps and _08939_/Y 320.4 ps at SS
+against 320. The slew session puts repeaters on nets within 5% of the
+limit on the extraction of its input database, and the last hold session
+did not touch these pins. Why they came out over was not examined.

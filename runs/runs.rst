@@ -393,3 +393,36 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - none
      - not run
      - not measured
+   * - r20
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at 0269857 (partition SDCs of
+       d04b1fb); sign-off: resolve PASS, bank FAIL (one M4 short at a slot
+       SRAM's output pin)
+     - bank +5.1, resolve +9.7
+     - 0
+     - bank +2.4, resolve +5.2
+     - 0
+     - bank 1 short, resolve clean
+     - hold buffers 9.66%, 7.47%
+   * - r20
+     - tbuf
+     - same make, resumed at 20c2b41 from the slew ECO session after a
+       hang; sign-off FAIL (scan_out[3] setup, 3 slew pins, levels; tool
+       rows); flat timing: every budget kept, skew 88.6 / 61.0 ps,
+       insertion 550.7 ps, taps 11.0 / 16.5 ps
+     - -2.5 (one output)
+     - -2.5
+     - +4.7
+     - 0
+     - drc clean, 0 router violations
+     - 2,625 um2 cells
+   * - r20 trial 2
+     - tbuf_bank
+     - r20's bank ECO routing again the nets beside the short; the same
+       short remains; not kept
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 short
+     - not measured

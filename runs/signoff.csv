@@ -2,46 +2,46 @@ name,figure,value
 tbuf,bench_fragments_per_cycle,8
 tbuf,bench_holdoff_cycles,260
 tbuf,bench_resolve_cycles,256
-tbuf,cell_area_um2,2622.87
+tbuf,cell_area_um2,2624.91
 tbuf,core_area_um2,53069.3
 tbuf,die_area_um2,53596.3
 tbuf,excepted_endpoints,36
 tbuf,exceptions,12
-tbuf,hold_slack_ns,0.004649
+tbuf,hold_slack_ns,0.004737
 tbuf,max_delays_ns,11.111
 tbuf,period_ns,1.111
-tbuf,power_mw,344.111
-tbuf,setup_slack_ns,0.01717
+tbuf,power_mw,344.216
+tbuf,setup_slack_ns,-0.002535
 tbuf,synth_cells,10275
 tbuf,timed_endpoints,25158
-tbuf,wire_length_um,256819
+tbuf,wire_length_um,257180
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256
-tbuf_bank,cell_area_um2,2492.17
+tbuf_bank,cell_area_um2,2524.5
 tbuf_bank,core_area_um2,9247.86
 tbuf_bank,die_area_um2,9469.3
 tbuf_bank,excepted_endpoints,0
 tbuf_bank,exceptions,2
-tbuf_bank,hold_slack_ns,0.003507
+tbuf_bank,hold_slack_ns,0.002377
 tbuf_bank,period_ns,1.111
-tbuf_bank,power_mw,83.6443
-tbuf_bank,setup_slack_ns,0.010018
+tbuf_bank,power_mw,83.6598
+tbuf_bank,setup_slack_ns,0.005113
 tbuf_bank,synth_cells,14315
 tbuf_bank,timed_endpoints,12964
-tbuf_bank,wire_length_um,140113
+tbuf_bank,wire_length_um,142171
 tbuf_resolve,bench_fragments_per_cycle,8
 tbuf_resolve,bench_holdoff_cycles,260
 tbuf_resolve,bench_resolve_cycles,256
-tbuf_resolve,cell_area_um2,2909.75
+tbuf_resolve,cell_area_um2,2926.07
 tbuf_resolve,core_area_um2,5370.86
 tbuf_resolve,die_area_um2,5565.83
 tbuf_resolve,excepted_endpoints,0
 tbuf_resolve,exceptions,2
-tbuf_resolve,hold_slack_ns,0.005305
+tbuf_resolve,hold_slack_ns,0.005184
 tbuf_resolve,period_ns,1.111
-tbuf_resolve,power_mw,4.82515
-tbuf_resolve,setup_slack_ns,0.008553
+tbuf_resolve,power_mw,4.86528
+tbuf_resolve,setup_slack_ns,0.009718
 tbuf_resolve,synth_cells,15814
 tbuf_resolve,timed_endpoints,11386
-tbuf_resolve,wire_length_um,91411.1
+tbuf_resolve,wire_length_um,102183

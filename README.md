@@ -12,66 +12,59 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the closure pass, and it is not closed. Run r19 (runs/r19_closure_make.rst)
-is a `make signoff` from an empty build folder in a fresh clone at commit
-af0ef77. Its flow and sign-off ran uninterrupted; its project checks were
-restarted once, by hand, after a `make tap-spread` started beside the make
-had rewritten the partitions' insertion files and the checks' make began
-the top's flow again from its clock stage (stopped, the files' dates set
-back, then `make signoff-checks`; the final databases are the flow's). Both
-partitions give SIGNOFF PASS and equal r17's byte for byte. At r19 the AXI
-registers stay in the channel between the west banks and the tap-balance
-stage also takes late clock leaves faster (commit af0ef77).
+This is the closure pass, and it is not closed. The latest run, r20
+(runs/r20_closure_make.rst), is a `make signoff` from an empty build folder
+in a fresh clone at commit 0269857, the first with the partition SDCs of
+commit d04b1fb. It was not uninterrupted: the top's fourth ECO session hung
+in its fill step, a fault of flow/eco.tcl after a placement retry that
+commit 20c2b41 fixes; the make was stopped, the checkout moved to 20c2b41,
+the databases before that session were marked up to date with `make -t`
+(dates only; none of those sessions met the retry), and the make went on
+from the slew session.
 
-On r19 every check of sign-off passes at the top except the two listed in
-signoff/pending: the static drop (5.05% VDD / 4.67% VSS against 2.5%, a
-tool limitation, below) and the mutant bar (25 of 30 against 26). With its
-pending rows as committed, sign-off's verdict at the top is SIGNOFF OPEN,
-not PASS. The project's own checks pass at every level except flat timing,
-which now meets the clk insertion (544.8 ps at SS against 595; 606.2 ps in
-r17), the skew (94.1 ps at SS and 59.3 ps at FF against 100; 134.5 ps in
-r17) and the tap spread (7.8 / 12.9 ps against 20), and misses only rows
-that are pending: the partitions' hold shares at FF (resolve 110 inputs by
-up to 5.5 ps, one input of each bank by up to 0.6 ps) and resolve's
-`line_valid` inputs at SS (7.7 ps over its input share). The cause of
-both is the top tree's early-to-late spread, which flat timing counts
-against each port share and a partition alone does not see; commit
-d04b1fb gives the partition SDCs that spread and takes resolve's line gate
-enables past their hold buffers. Those partitions met sign-off's timing
-checks when rebuilt alone (trial 3 of r19) and have not been through a
-make. `make signoff` at r19 ended with an error in flat timing only
-because the insertion and skew rows of signoff/pending had come to pass;
-the commit that records r19 removes them, and with it flat timing on r19's
-databases reads OPEN.
+What r20 closed: flat timing now meets every partition port budget (resolve's
+`line_valid` inputs at SS and every hold share at FF, the fifteen flat-timing
+rows of signoff/pending, now removed), with clk skew 88.6 ps at SS and 61.0 ps
+at FF, clk insertion 550.7 ps and a tap spread of 11.0 / 16.5 ps.
+
+What r20 opened, each in signoff/pending with its figure: the bank's
+sign-off fails on one routing short between a slot SRAM and the net of its
+own output (the route and ECO stages left it; r19's bank routed clean); the
+top misses setup by 2.5 ps on one output (scan_out[3], from u_bank1, func at
+SS) and has three pins over the 320 ps slew limit by up to 0.7 ps at SS; and
+resolve's final utilization is 55.2% against the 50 +/- 5 band (54.9% in
+r19). Resolve gives SIGNOFF PASS. The top's two tool rows (the static drop
+and the mutant bar) stay open as in r19.
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (release PASS in r12, the same layout) | none | r19 |
-| tbuf_bank | SIGNOFF PASS (release PASS in r12, the same layout) | none | r19 |
-| tbuf | SIGNOFF OPEN (27 checks passed, 2 open) | static drop 5.05% / 4.67% (limit 2.5%, a tool limitation, pending); mutants 25 of 30 (a tool limitation, pending) | r19 |
+| tbuf_resolve | SIGNOFF PASS (release PASS in r12, an earlier layout) | none | r20 |
+| tbuf_bank | SIGNOFF FAIL in the make (28 checks passed); OPEN on its databases with the pending rows committed after it | routing: one M4 short at a slot SRAM's output pin (pending) | r20 |
+| tbuf | SIGNOFF FAIL in the make (24 checks passed); its failed groups OPEN with the pending rows committed after it | setup -2.5 ps on scan_out[3] at SS; 3 pins up to 0.7 ps over the slew limit at SS; levels (the bank's verdict); static drop 5.05% / 4.67% (limit 2.5%, a tool limitation); mutants 25 of 30 (a tool limitation); all pending | r20 |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +8.6 ps, bank +10.0 ps, top +17.2 ps | r19 |
-| hold slack, extracted | 0 or better | resolve +5.3 ps, bank +3.5 ps, top +4.6 ps | r19 |
-| clock-pin slew at TT | at most 60 ps | met at every level | r19 |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 302.4 ps, resolve 300.5 ps | r19 |
-| clock insertion, flat, SS | at most 595 ps | 544.8 ps | r19 |
-| clock skew, flat, SS and FF | at most 100 ps | 94.1 ps at SS, 59.3 ps at FF; clk_axi 9.9 and 7.7 ps | r19 |
-| H-tree tap spread, SS and FF | at most 20 ps | 7.8 and 12.9 ps in flat timing | r19 |
-| static drop | top 2.5%, partitions 0.5% | bank 0.36%, resolve 0.26%; top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions` | r19 |
-| utilization | bank 54%, resolve 50% | 57.5%, 54.9% after tree and hold repair | r19 |
-| SLVT share | at most 28% of cells | bank 0.1%, resolve 0%, top 1.4% | r19 |
-| hold buffers | under 10% of cell area | bank 8.50%, resolve 6.95%, top 8.09% | r19 |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r19 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r19 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +9.7 ps, bank +5.1 ps, top -2.5 ps (one output) | r20 |
+| hold slack, extracted | 0 or better | resolve +5.2 ps, bank +2.4 ps, top +4.7 ps | r20 |
+| clock-pin slew at TT | at most 60 ps | met at every level | r20 |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.0 ps, resolve 303.2 ps | r20 |
+| clock insertion, flat, SS | at most 595 ps | 550.7 ps | r20 |
+| clock skew, flat, SS and FF | at most 100 ps | 88.6 ps at SS, 61.0 ps at FF; clk_axi 10.0 and 7.9 ps | r20 |
+| H-tree tap spread, SS and FF | at most 20 ps | 11.0 and 16.5 ps in flat timing | r20 |
+| partition port budgets, flat | each share kept | kept at SS and FF in func, shift and capture | r20 |
+| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r20 |
+| utilization | bank 54%, resolve 50% | 57.8%, 55.2% after tree and hold repair (resolve over the 5-point band, pending) | r20 |
+| SLVT share | at most 28% of cells | bank 0.0%, resolve 0.0%, top 1.1% | r20 |
+| hold buffers | under 10% of cell area | bank 9.66%, resolve 7.47%, top 8.17% | r20 |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r20 |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r20 |
 | lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (pending) | r19 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r20 |
 
-Every figure of the tables comes from r19 (commit af0ef77); runs/signoff.csv
-holds sign-off's own. No
+Every figure of the tables comes from r20 (commits 0269857 and 20c2b41, as
+above); runs/signoff.csv holds sign-off's own. No
 release has been made: release 1.0 waits for a top that is signed off.
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
@@ -139,7 +132,7 @@ signoff/pending with its figure. Beyond those rows:
   partition's current spread over the via stacks that land on its pins. It
   reproduces sign-off's figure exactly when it keeps sign-off's attachment,
   and its planted faults (`make ir-partitions-fault`) fail it. Tried again
-  on r13c, r14a, r14b, r15, r17 and r19 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
+  on r13c, r14a, r14b, r15, r17, r19 and r20 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - The mutant bar (25 of 30 caught against 26) is open as a tool
@@ -178,9 +171,13 @@ signoff/pending with its figure. Beyond those rows:
   the lead that the fragment inputs' hold relies on; the top's hold buffers
   were 8.09% of its cell area. The late-leaf step made no swap in r19.
 - The partition SDCs of commit d04b1fb (the top tree's spread at every
-  port) and resolve's line gate enables have been built only alone (trial 3
-  of r19): the bank's hold buffers then rose to 9.66% of its cell area,
-  near the limit of 10%.
+  port) and resolve's line gate enables close every port budget in flat
+  timing (r20), and cost area: the bank's hold buffers are 9.66% of its
+  cell area, near the limit of 10%, and resolve's final utilization moved
+  over its band (55.2%).
+- The bank's routing short (pending) did not yield to routing the nets
+  around it again (trial 2 of r20); it needs a change to the bank's
+  routing around its SRAMs' edges and a rebuild of the bank and the top.
 - The top's ECO detailed route has met pins without access point (DRT-1231)
   on scan flops and routes their nets again; none occurred in r13 or r14.
 - Flat timing counts the top's port delays from a register chosen among all
@@ -191,7 +188,7 @@ signoff/pending with its figure. Beyond those rows:
 - Hand-off views (`make handoff`) and the pin-order files are built from the
   final databases; release 1.0 has not been made, since the top is not
   signed off. The integration notes (doc/integration.rst) give r19's
-  figures, with a few of r14b and r15 where the layout facts are the same.
+  figures (r20's open items are listed there too), with a few of r14b and r15 where the layout facts are the same.
 - The route and ECO stage summaries before commit 7db1bd5 timed the
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.

@@ -254,3 +254,18 @@ _09655_/Y 320.7 ps, _14975_/A1 320.4 ps and _08939_/Y 320.4 ps at SS
 against 320. The slew session puts repeaters on nets within 5% of the
 limit on the extraction of its input database, and the last hold session
 did not touch these pins. Why they came out over was not examined.
+
+Hand-off views and tap spread
+=============================
+
+After the make ended, ``make tap-spread`` and ``make handoff`` ran in the
+same folder (both exit 0; the views are not committed). The tap-spread
+report at the three corners (late arrivals from the clk pin, extracted)::
+
+    SS  spread at the taps  11.0 ps (196.3 to 207.3 ps); AXI registers 497.2 ps mean, spread 10.0 ps
+    TT  spread at the taps  10.6 ps (147.5 to 158.1 ps); AXI registers 366.6 ps mean, spread 8.6 ps
+    FF  spread at the taps  16.7 ps (113.0 to 129.7 ps); AXI registers 291.3 ps mean, spread 7.8 ps
+
+CI (``.ci/run`` in a clean clone with an empty HOME, nothing else running):
+commit 55d91f3 rc 0 in 603 s (beside r20's top, at the lowest priority),
+commit bf5bf45 rc 0 in 495 s.

@@ -193,7 +193,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 11 minutes on 8 threads; 402 s in a clean clone with an empty HOME at commit 4711455, beside a layout run) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 11 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

@@ -234,6 +234,24 @@ strip just inside the SRAMs' edges, where a via lands in the M4
 obstruction, is the next thing to try, and it needs the bank rebuilt and
 the top built again on it.
 
+Trial 3 (after the make, on a copy of r20's bank clock-stage database, 10
+threads, 00:31 to 01:12): the bank's route stage adds an M5 obstruction over
+the strip from 0.04 to 0.40 um inside each slot SRAM's pin edge (a
+``route_guides`` hook of the bank), so that no M5 wire runs where a via
+would land in the macro's M4 obstruction, while the M5 tracks over the pins
+stay free. The route stage then ended with 0 violations (7,730 at its first
+iteration, as r20's 7,589; the short did not appear). The ECO session after
+it left 244 violations (53 shorts, 115 metal spacing and 65 end-of-line
+keep-out among them, on M1 and M2 in the logic band, such as at (2.72,
+28.36) um), from 920 at its first iteration; r20's bank ECO began at 339
+and ended at 1. Unlike r20's, this ECO's setup step swapped 22 cells to a
+faster threshold voltage (2 paths under its 5 ps margin on the new
+routing), and the ECO routes again only the nets of cells whose width
+changed, so the swapped cells kept their wires. Whether the swaps cause the
+violations was not established. The hook was not committed; the
+obstruction and the ECO's treatment of swapped cells are the next things
+to settle.
+
 With the pending rows of the commit after r20, sign-off's verdicts on r20's
 databases read OPEN for the bank (``--only routing``) and for the top's
 failed groups (``--only slack,electrical,levels``), and check_final reads

@@ -247,10 +247,11 @@ keep-out among them, on M1 and M2 in the logic band, such as at (2.72,
 and ended at 1. Unlike r20's, this ECO's setup step swapped 22 cells to a
 faster threshold voltage (2 paths under its 5 ps margin on the new
 routing), and the ECO routes again only the nets of cells whose width
-changed, so the swapped cells kept their wires. Whether the swaps cause the
-violations was not established. The hook was not committed; the
-obstruction and the ECO's treatment of swapped cells are the next things
-to settle.
+changed, so the swapped cells kept their wires. Only 33 of the 244
+violations lie within 1 um of a swapped cell (a comparison of the two
+databases' masters and of the report's boxes), so the swaps are not their
+main cause; the cause was not found. The hook was not committed; the ECO
+on the obstructed bank is the next thing to settle.
 
 With the pending rows of the commit after r20, sign-off's verdicts on r20's
 databases read OPEN for the bank (``--only routing``) and for the top's

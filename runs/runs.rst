@@ -429,8 +429,8 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
    * - r20 trial 3
      - tbuf_bank
      - r20's bank from its clock stage with M5 kept off the strip inside
-       each SRAM's pin edge; route 0 violations, ECO 244 (22 Vt swaps kept
-       their wires); not kept
+       each SRAM's pin edge; route 0 violations, ECO 244 (cause not
+       found); not kept
      - not timed
      - not timed
      - not timed

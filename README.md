@@ -178,9 +178,9 @@ signoff/pending with its figure. Beyond those rows:
 - The bank's routing short (pending) did not yield to routing the nets
   around it again (trial 2 of r20). An M5 obstruction over the strip inside
   each SRAM's pin edge routed the bank clean (trial 3 of r20), but its ECO
-  then left 244 violations on M1 and M2 after swapping 22 cells' threshold
-  voltage without routing their nets again; not adopted. The fix needs a
-  rebuild of the bank and of the top.
+  then left 244 violations on M1 and M2 in the logic band, whose cause was
+  not found; not adopted. The fix needs a rebuild of the bank and of the
+  top.
 - The top's ECO detailed route has met pins without access point (DRT-1231)
   on scan flops and routes their nets again; none occurred in r13 or r14.
 - Flat timing counts the top's port delays from a register chosen among all

@@ -90,7 +90,8 @@ proc add_hold_pin_delays {margin_ps} {
 }
 
 # A session runs the steps that ECO_STEPS names: holdpins (a buffer on each register pin under the hold
-# margin, above), hold (hold repair), hook (the level's own repairs),
+# margin, above), hold (hold repair), hook (the level's own repairs), vt (cells of the setup paths under
+# the level's margin one Vt down, flow/eco_vt.tcl),
 # clockleaves (the level's split of clock leaves with a slow edge once extracted), repeaters (the level's
 # repeaters on nets over the slew limit once extracted, alone) and design (slew,
 # capacitance and fanout on the estimate). By default it runs hold, hook and design.
@@ -105,6 +106,10 @@ if {"hold" in $eco_steps} {
 }
 if {"hook" in $eco_steps} {
     run_hook eco_repair
+}
+if {"vt" in $eco_steps} {
+    eco_mark "setup by threshold voltage"
+    swap_vt_on_setup_paths $eco_setup_margin_ps 4
 }
 if {"clockleaves" in $eco_steps} {
     split_slow_clock_leaves
@@ -185,20 +190,32 @@ proc clear_fill_near_new_cells {margin_um {names {}}} {
     }
     return [llength $doomed]
 }
-# Move each new cell that lies over a macro to the nearest side of it
+# Move each new cell that lies off the rows to the nearest free place on a row
 # The slew repair drops wire buffers along long nets over the partitions, where there is no row, and
 # clearing fill around such a buffer's own place frees no site (DPL-0036 in the top's slow session;
 # clearing 10 um around every new cell then took 18,702 fill cells, and the session had not ended
 # 80 minutes later). A cell beside the macro's row halo needs only the fill next to it cleared.
+# Moved to the nearest side of the macro alone, a repeater of the top's second slew session landed
+# where no row lies within 20 um, and placement failed (trial of the second slew session on run
+# r20's databases), so the new place is the nearest one on a row, gap_um clear of every macro.
 proc move_new_cells_off_macros {gap_um} {
     set block [ord::get_db_block]
     set gap [ord::microns_to_dbu $gap_um]
-    set core [$block getCoreArea]
+    # A cell that already stands on a row and meets no macro stays; a new place keeps the gap as well.
     set macros {}
+    set outlines {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+            lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set moved 0
     foreach inst [$block getInsts] {
@@ -206,46 +223,65 @@ proc move_new_cells_off_macros {gap_um} {
             continue
         }
         set box [$inst getBBox]
-        foreach macro $macros {
-            if {[$box xMax] <= [$macro xMin] || [$box xMin] >= [$macro xMax]
-                || [$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+        set x [$box xMin]
+        set y [$box yMin]
+        set w [expr {[$box xMax] - $x}]
+        set h [expr {[$box yMax] - $y}]
+        if {[eco_on_row $x $y $w $h $rows] && [eco_clear_of $x $y $w $h $outlines]} {
+            continue
+        }
+        set best {}
+        foreach row $rows {
+            lassign $row rx0 ry0 rx1 ry1
+            if {$rx1 - $rx0 < $w || ($best != {} && abs($ry0 - $y) >= [lindex $best 0])} {
                 continue
             }
-            set x [$box xMin]
-            set y [$box yMin]
-            set w [expr {[$box xMax] - $x}]
-            set h [expr {[$box yMax] - $y}]
-            set best {}
-            foreach {nx ny} [list \
-                [expr {[$macro xMin] - $gap - $w}] $y [expr {[$macro xMax] + $gap}] $y \
-                $x [expr {[$macro yMin] - $gap - $h}] $x [expr {[$macro yMax] + $gap}]] {
-                # A side that lands on another macro is no place either
-                set free [expr {$nx >= [$core xMin] && $nx + $w <= [$core xMax]
-                    && $ny >= [$core yMin] && $ny + $h <= [$core yMax]}]
-                foreach other $macros {
-                    if {$nx + $w > [$other xMin] && $nx < [$other xMax]
-                        && $ny + $h > [$other yMin] && $ny < [$other yMax]} {
-                        set free 0
-                        break
-                    }
-                }
-                set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-                if {$free && ($best == {} || $distance < [lindex $best 0])} {
-                    set best [list $distance $nx $ny]
+            # Candidates: straight across onto the row, and beside each macro that the row meets
+            set xs [list [expr {min(max($x, $rx0), $rx1 - $w)}]]
+            foreach macro $macros {
+                lassign $macro mx0 my0 mx1 my1
+                if {$my1 > $ry0 && $my0 < $ry1} {
+                    lappend xs [expr {min(max($mx0 - $w, $rx0), $rx1 - $w)}] [expr {min(max($mx1, $rx0), $rx1 - $w)}]
                 }
             }
-            if {$best == {}} {
-                break
+            foreach nx $xs {
+                set distance [expr {abs($nx - $x) + abs($ry0 - $y)}]
+                if {($best == {} || $distance < [lindex $best 0]) && [eco_clear_of $nx $ry0 $w $h $macros]} {
+                    set best [list $distance $nx $ry0]
+                }
             }
-            $inst setLocation [lindex $best 1] [lindex $best 2]
-            incr moved
-            break
         }
+        if {$best == {}} {
+            continue
+        }
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
     }
     return $moved
 }
+# Whether a cell meets none of the boxes, and whether its centre lies on a row
+proc eco_clear_of {x y w h boxes} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x + $w > $bx0 && $x < $bx1 && $y + $h > $by0 && $y < $by1} {
+            return 0
+        }
+    }
+    return 1
+}
+proc eco_on_row {x y w h rows} {
+    set cx [expr {$x + $w / 2}]
+    set cy [expr {$y + $h / 2}]
+    foreach row $rows {
+        lassign $row rx0 ry0 rx1 ry1
+        if {$cx >= $rx0 && $cx <= $rx1 && $cy >= $ry0 && $cy <= $ry1} {
+            return 1
+        }
+    }
+    return 0
+}
 set block [ord::get_db_block]
-puts "ECO: [move_new_cells_off_macros 1.5] new cells moved off the macros"
+puts "ECO: [move_new_cells_off_macros 1.5] new cells moved onto rows clear of the macros"
 set cleared [clear_fill_near_new_cells 2.0]
 puts "ECO: $cleared fill cells cleared"
 set placed_before {}
@@ -360,54 +396,18 @@ if {[llength $changed] > 0} {
     eco_mark "fill"
     filler_placement -prefix ECOFILL_ $fill_cells
     global_connect
-    eco_mark "detailed route"
-
-    # Route in detail, routing again any net whose pin lost its access point
-    # The router can stop with DRT-1231 on a pin beside a new buffer, and routes it once its wires are gone.
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $output_drc -db_process_node 7 \
-            -droute_end_iter 64 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-            error $message
-        }
-        set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-        if {$iterm == "NULL"} {
-            set iterm [$block findITerm $pin_name]
-        }
-        if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL"} {
-            error $message
-        }
-        puts "ECO: routing [[$iterm getNet] getName] again for $pin_name"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
 } else {
     global_route -end_incremental
     global_connect
 }
-eco_mark "done routing"
-set violations 0
-if {[file exists $output_drc]} {
-    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $output_drc]]]
-}
-puts "ECO: detailed route left $violations violations"
 
-# Write the views
-write_db $build_dir/$eco_output.odb
-if {$eco_output == "final"} {
-    write_def $build_dir/final.def
-    write_verilog $build_dir/final.v
-    write_verilog -include_pwr_gnd $build_dir/final_pg.v
-}
-if {$violations > 0} {
-    utl::warn FLW 71 "the hold repair left $violations routing violations, see $output_drc"
-}
-# The summary times the SPEF read back, since extract_parasitics alone leaves the timer on the estimate.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$eco_output.spef
-read_spef $build_dir/$eco_output.spef
-report_stage $eco_output
+# Hand the database to the routing session
+# Detailed routing runs in a session of its own (flow/eco_route.tcl, started by flow/eco.sh), which can
+# start again from this database. A detailed_route that stopped with DRT-1231 (a pin without access
+# point) and ran again in the same session kept the first run's partial work: in the bank's ECO of
+# trial 3 of run r20 the second run began at 244 violations, rose to 920 and ended at 244.
+set route_file [open $build_dir/${eco_output}_fill.txt w]
+puts $route_file "route [expr {[llength $changed] > 0}]"
+close $route_file
+write_db $build_dir/${eco_output}_fill.odb
+eco_mark "placed and globally routed"

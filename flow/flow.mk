@@ -88,8 +88,8 @@ ifeq ($(LEVEL),tbuf)
 $(FLOW_DIR)/7_taps.odb: $(FLOW_DIR)/6_route.odb flow/$(LEVEL)/tap_balance.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,7_taps,TIMING_CORNERS="SS FF" $(OPENROAD) flow/$(LEVEL)/tap_balance.tcl)
 
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_taps.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
-	$(call run_stage,7_eco,TIMING_CORNERS=FF ECO_INPUT=7_taps ECO_OUTPUT=7_eco $(OPENROAD) flow/eco.tcl)
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_taps.odb flow/eco.tcl flow/eco_route.tcl flow/eco.sh $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,7_eco,TIMING_CORNERS=FF ECO_INPUT=7_taps ECO_OUTPUT=7_eco flow/eco.sh)
 
 # The slow session also splits the clock leaves whose registers see a slow edge once extracted, so that
 # the fast session after it repairs the hold that the leaves' new arrival changes: split in the last
@@ -97,33 +97,45 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_taps.odb flow/eco.tcl $(FLOW_LATE) $(SDC_FI
 # the AXI-to-core paths of the scan modes 25 ps short of hold at FF (run r14 trial on r13c's database).
 $(FLOW_DIR)/7_eco_slow.odb: $(FLOW_DIR)/7_eco.odb
 	$(call run_stage,7_eco_slow,TIMING_CORNERS=SS ECO_INPUT=7_eco ECO_OUTPUT=7_eco_slow ECO_SLEW_MARGIN_PCT=10 \
-		ECO_STEPS="hold hook clockleaves design" $(OPENROAD) flow/eco.tcl)
+		ECO_STEPS="hold hook clockleaves design" flow/eco.sh)
 
 # A fast session repairs the hold misses that the slow session's changes leave at FF: after it,
 # sign-off found 4 endpoints at -20 ps at FF (run r11), where no later session looked. With nothing to
 # repair it changes no cell.
 $(FLOW_DIR)/7_eco_fast.odb: $(FLOW_DIR)/7_eco_slow.odb
-	$(call run_stage,7_eco_fast,TIMING_CORNERS=FF ECO_INPUT=7_eco_slow ECO_OUTPUT=7_eco_fast $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_eco_fast,TIMING_CORNERS=FF ECO_INPUT=7_eco_slow ECO_OUTPUT=7_eco_fast flow/eco.sh)
 
-# A last slow session splits any clock leaf still slow once extracted, and puts repeaters on the nets
+# A slow session splits any clock leaf still slow once extracted, and puts repeaters on the nets
 # whose pins come within 5% of the slew limit: after the fast session, sign-off found 3 pins over the
 # slew limit at SS, worst lane_depth[94]_reg/D at 356 ps, and 10 AXI registers over the 60 ps
 # clock-pin slew at TT (run r13), which no later session had looked at.
+# Its own routing moves nets that it did not change: in run r20 it put 36 repeaters in and rerouted
+# lane_color[5] from 17.7 to 19.8 fF and cfg_clear_color[29] from 16.7 to 19.3 fF, and their INVx1
+# drivers went from 287.4 ps and under 280 ps to 320.7 and 320.4 ps; the path from u_bank1/scan_out[1]
+# to scan_out[3] went from +12.5 to -2.8 ps at SS, 10.9 ps of it in the bank's output arc and the
+# first wire buffer behind it. So each slow session also moves the cells of the setup paths under the
+# margin one Vt down (vt), and a second one repairs what the first one's routing left over the limit
+# alone, a change small enough that its own routing moves little. With nothing to repair it changes
+# no cell.
 $(FLOW_DIR)/7_eco_slew.odb: $(FLOW_DIR)/7_eco_fast.odb
 	$(call run_stage,7_eco_slew,TIMING_CORNERS=SS ECO_INPUT=7_eco_fast ECO_OUTPUT=7_eco_slew \
-		ECO_STEPS="clockleaves repeaters" ECO_REPEATER_MARGIN_PCT=5 $(OPENROAD) flow/eco.tcl)
+		ECO_STEPS="vt clockleaves repeaters" ECO_REPEATER_MARGIN_PCT=5 flow/eco.sh)
+
+$(FLOW_DIR)/7_eco_slew2.odb: $(FLOW_DIR)/7_eco_slew.odb
+	$(call run_stage,7_eco_slew2,TIMING_CORNERS=SS ECO_INPUT=7_eco_slew ECO_OUTPUT=7_eco_slew2 \
+		ECO_STEPS="vt clockleaves repeaters" ECO_REPEATER_MARGIN_PCT=0 flow/eco.sh)
 
 # A last fast session repairs hold, in func and in the scan modes, after the repeaters: a repeater takes
 # a net's far loads and leaves the near ones on a lighter driver, and after the slew session sign-off
 # found lane_depth[168]_reg/QN to u_egress.entry[379]_reg/SI 3.3 ps short of hold at SS and 0.2 ps at
 # FF (run r14 trial). Hold repair alone mended that pin only on its estimate, so each pin under the
 # margin first gets a buffer of its own (holdpins). With nothing to repair it changes no cell.
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_slew.odb
-	$(call run_stage,7_eco_hold,TIMING_CORNERS=FF ECO_INPUT=7_eco_slew ECO_STEPS="holdpins hold hook" \
-		$(OPENROAD) flow/eco.tcl)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_slew2.odb
+	$(call run_stage,7_eco_hold,TIMING_CORNERS=FF ECO_INPUT=7_eco_slew2 ECO_STEPS="holdpins hold hook" \
+		flow/eco.sh)
 else
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_vt.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
-	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco.sh flow/eco_vt.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
+	$(call run_stage,7_eco,flow/eco.sh)
 endif
 
 # Stream the routed layout with the cells' own GDS

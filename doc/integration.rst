@@ -467,10 +467,13 @@ empty build folder at commit af0ef77 (its project checks rerun by hand),
 whose partitions equal r15's and r17's byte for byte; not from a release
 run: no release has been made, since the top is not signed off. Run r20
 (commit 0269857, resumed at 20c2b41) rebuilt every level with the partition
-constraints of commit d04b1fb; its figures are in runs/r20_closure_make.rst
-and the README, and its open items are listed below. signoff/pending lists
-every sign-off miss and every miss of the project's own checks with its
-figure. Open at r20:
+constraints of commit d04b1fb, and run r21 (commit 6cd6c3c, one
+uninterrupted make) rebuilt the bank with M5 kept off the strip inside each
+SRAM's pin edge and the top with a second slew session; their figures are
+in runs/r20_closure_make.rst, runs/r21_closure_make.rst and the README.
+In r21 both partitions give SIGNOFF PASS and the top SIGNOFF OPEN.
+signoff/pending lists every sign-off miss and every miss of the project's
+own checks with its figure. Open at r21:
 
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the
@@ -479,12 +482,7 @@ figure. Open at r20:
   limitation (sign-off does not set aside the read-enable mutant for the
   kit's register-file macro; the README and signoff/pending give the
   argument).
-- The bank: one routing short on M4 between a slot SRAM and the net of its
-  own output, so the bank's sign-off fails, and with it the top's levels
-  check.
-- The top: setup 2.5 ps short on ``scan_out[3]`` (from ``u_bank1``) in func
-  at SS, and three pins up to 0.7 ps over the 320 ps slew limit at SS.
 - Resolve's final utilization, 55.2% against the band of 50 +/- 5.
 
-The partitions' port budgets now hold in flat timing at SS and FF in every
-mode (r20); they were the open items of r19.
+The partitions' port budgets hold in flat timing at SS and FF in every
+mode (r20, r21); they were the open items of r19.

@@ -437,3 +437,61 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - route 0, ECO 244
      - not measured
+   * - r21 trial 1
+     - tbuf_bank
+     - trial 3 of r20's routed bank (M5 kept off the SRAM pin-edge strip)
+       through the ECO with detailed routing in a session of its own,
+       started again after DRT-1231; sign-off's routing group finds
+       nothing under the short's pending row
+     - +13.2
+     - 0
+     - +2.4
+     - 0
+     - route 0, ECO 0
+     - 2,524.5 um2 cells
+   * - r21 trial 2
+     - tbuf_resolve
+     - delay cells (HB1xp67 to HB4xp67) for hold repair; utilization
+       53.0%, but repair took HB4xp67 alone and left the scan_en and rst
+       port nets unrepaired (hold -8.9 ps at FF in the flow's summary);
+       not kept
+     - +26.7 (flow)
+     - 0
+     - -8.9 (flow)
+     - 0
+     - ECO 0
+     - 2,810.7 um2 cells
+   * - r21 trial 3
+     - tbuf
+     - r20's top from its fast ECO session through the new slew session
+       (with the Vt step), the second slew session and the hold session;
+       sign-off's slack and electrical groups pass
+     - +5.7
+     - 0
+     - +4.5
+     - 0
+     - ECO 0
+     - not measured
+   * - r21
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at 6cd6c3c, uninterrupted (bank
+       with M5 kept off the SRAM pin-edge strip, ECO routing in a session
+       of its own); sign-off: bank PASS, resolve PASS (r20's layout)
+     - bank +13.2, resolve +9.7
+     - 0
+     - bank +2.4, resolve +5.2
+     - 0
+     - drc clean, 0 router violations
+     - hold buffers 9.66%, 7.47%
+   * - r21
+     - tbuf
+     - same make; second slew session with the Vt step; sign-off OPEN (27
+       passed; open only the tool rows ir and mutants); flat timing: every
+       budget kept, skew 89.0 / 62.1 ps, insertion 551.2 ps, taps 11.9 /
+       17.3 ps
+     - +5.5
+     - 0
+     - +3.0
+     - 0
+     - drc clean, 0 router violations
+     - 2,624 um2 cells

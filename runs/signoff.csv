@@ -2,19 +2,19 @@ name,figure,value
 tbuf,bench_fragments_per_cycle,8
 tbuf,bench_holdoff_cycles,260
 tbuf,bench_resolve_cycles,256
-tbuf,cell_area_um2,2624.91
+tbuf,cell_area_um2,2624.37
 tbuf,core_area_um2,53069.3
 tbuf,die_area_um2,53596.3
 tbuf,excepted_endpoints,36
 tbuf,exceptions,12
-tbuf,hold_slack_ns,0.004737
+tbuf,hold_slack_ns,0.003008
 tbuf,max_delays_ns,11.111
 tbuf,period_ns,1.111
 tbuf,power_mw,344.216
-tbuf,setup_slack_ns,-0.002535
+tbuf,setup_slack_ns,0.005544
 tbuf,synth_cells,10275
 tbuf,timed_endpoints,25158
-tbuf,wire_length_um,257180
+tbuf,wire_length_um,257047
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256
@@ -25,11 +25,11 @@ tbuf_bank,excepted_endpoints,0
 tbuf_bank,exceptions,2
 tbuf_bank,hold_slack_ns,0.002377
 tbuf_bank,period_ns,1.111
-tbuf_bank,power_mw,83.6598
-tbuf_bank,setup_slack_ns,0.005113
+tbuf_bank,power_mw,83.6604
+tbuf_bank,setup_slack_ns,0.01321
 tbuf_bank,synth_cells,14315
 tbuf_bank,timed_endpoints,12964
-tbuf_bank,wire_length_um,142171
+tbuf_bank,wire_length_um,142191
 tbuf_resolve,bench_fragments_per_cycle,8
 tbuf_resolve,bench_holdoff_cycles,260
 tbuf_resolve,bench_resolve_cycles,256

@@ -12,60 +12,52 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the closure pass, and it is not closed. The latest run, r20
-(runs/r20_closure_make.rst), is a `make signoff` from an empty build folder
-in a fresh clone at commit 0269857, the first with the partition SDCs of
-commit d04b1fb. It was not uninterrupted: the top's fourth ECO session hung
-in its fill step, a fault of flow/eco.tcl after a placement retry that
-commit 20c2b41 fixes; the make was stopped, the checkout moved to 20c2b41,
-the databases before that session were marked up to date with `make -t`
-(dates only; none of those sessions met the retry), and the make went on
-from the slew session.
+This is the closure pass. The latest run, r21 (runs/r21_closure_make.rst),
+is one uninterrupted `make signoff` from an empty build folder in a fresh
+clone at commit 6cd6c3c (exit 0). Both partitions give SIGNOFF PASS. The top
+gives SIGNOFF OPEN: every check passes but the two rows that signoff/pending
+holds as tool limitations, the static drop and the mutant bar, so the top is
+not signed off and no release has been made (`signoff run --release` allows
+nothing open). The project's own checks pass but one: resolve's final
+utilization, 55.2% against the band of 50 +/- 5, is open (pending).
 
-What r20 closed: flat timing now meets every partition port budget (resolve's
-`line_valid` inputs at SS and every hold share at FF, the fifteen flat-timing
-rows of signoff/pending, now removed), with clk skew 88.6 ps at SS and 61.0 ps
-at FF, clk insertion 550.7 ps and a tap spread of 11.0 / 16.5 ps.
-
-What r20 opened, each in signoff/pending with its figure: the bank's
-sign-off fails on one routing short between a slot SRAM and the net of its
-own output (the route and ECO stages left it; r19's bank routed clean); the
-top misses setup by 2.5 ps on one output (scan_out[3], from u_bank1, func at
-SS) and has three pins over the 320 ps slew limit by up to 0.7 ps at SS; and
-resolve's final utilization is 55.2% against the 50 +/- 5 band (54.9% in
-r19). Resolve gives SIGNOFF PASS. The top's two tool rows (the static drop
-and the mutant bar) stay open as in r19.
+What r21 closed, each open in r20: the bank's routing short (M5 kept off
+the strip inside each slot SRAM's pin edge, commit ab7d2d1, with the ECO's
+detailed routing in a session of its own, commit 18e9603); the top's setup
+miss on scan_out[3] and its three pins over the slew limit (a second slew
+session with a threshold-voltage step, commit 18e9603); and with the bank's
+verdict the top's levels check.
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (release PASS in r12, an earlier layout) | none | r20 |
-| tbuf_bank | SIGNOFF FAIL in the make (28 checks passed); OPEN on its databases with the pending rows committed after it | routing: one M4 short at a slot SRAM's output pin (pending) | r20 |
-| tbuf | SIGNOFF FAIL in the make (24 checks passed); its failed groups OPEN with the pending rows committed after it | setup -2.5 ps on scan_out[3] at SS; 3 pins up to 0.7 ps over the slew limit at SS; levels (the bank's verdict); static drop 5.05% / 4.67% (limit 2.5%, a tool limitation); mutants 25 of 30 (a tool limitation); all pending | r20 |
+| tbuf_resolve | SIGNOFF PASS (27 checks passed) | none | r21 |
+| tbuf_bank | SIGNOFF PASS (29 checks passed) | none | r21 |
+| tbuf | SIGNOFF OPEN (27 checks passed), not signed off | static drop 5.05% / 4.67% (limit 2.5%) and mutants 25 of 30 (bar 26), both tool limitations (pending; stand-ins under Open items) | r21 |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +9.7 ps, bank +5.1 ps, top -2.5 ps (one output) | r20 |
-| hold slack, extracted | 0 or better | resolve +5.2 ps, bank +2.4 ps, top +4.7 ps | r20 |
-| clock-pin slew at TT | at most 60 ps | met at every level | r20 |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.0 ps, resolve 303.2 ps | r20 |
-| clock insertion, flat, SS | at most 595 ps | 550.7 ps | r20 |
-| clock skew, flat, SS and FF | at most 100 ps | 88.6 ps at SS, 61.0 ps at FF; clk_axi 10.0 and 7.9 ps | r20 |
-| H-tree tap spread, SS and FF | at most 20 ps | 11.0 and 16.5 ps in flat timing | r20 |
-| partition port budgets, flat | each share kept | kept at SS and FF in func, shift and capture | r20 |
-| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r20 |
-| utilization | bank 54%, resolve 50% | 57.8%, 55.2% after tree and hold repair (resolve over the 5-point band, pending) | r20 |
-| SLVT share | at most 28% of cells | bank 0.0%, resolve 0.0%, top 1.1% | r20 |
-| hold buffers | under 10% of cell area | bank 9.66%, resolve 7.47%, top 8.17% | r20 |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r20 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r20 |
-| lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r20 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +9.7 ps, bank +13.2 ps, top +5.5 ps | r21 |
+| hold slack, extracted | 0 or better | resolve +5.2 ps, bank +2.4 ps, top +3.0 ps | r21 |
+| clock-pin slew at TT | at most 60 ps | met at every level | r21 |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.1 ps, resolve 303.2 ps | r21 |
+| clock insertion, flat, SS | at most 595 ps | 551.2 ps | r21 |
+| clock skew, flat, SS and FF | at most 100 ps | 89.0 ps at SS, 62.1 ps at FF; clk_axi 10.1 and 7.9 ps | r21 |
+| H-tree tap spread, SS and FF | at most 20 ps | 11.9 and 17.3 ps in flat timing | r21 |
+| partition port budgets, flat | each share kept | kept at SS and FF in func, shift and capture (closest: 1.8 ps to spare) | r21 |
+| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r21 |
+| utilization | bank 54%, resolve 50% | 57.8%, 55.2% after tree and hold repair (resolve over the 5-point band, pending) | r21 |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0.0%, top 1.1% | r21 |
+| hold buffers | under 10% of cell area | bank 9.66%, resolve 7.47%, top 8.15% | r21 |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r21 |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r21 |
+| lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage, r21 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r21 |
 
-Every figure of the tables comes from r20 (commits 0269857 and 20c2b41, as
-above); runs/signoff.csv holds sign-off's own. No
-release has been made: release 1.0 waits for a top that is signed off.
+Every figure of the tables comes from r21 (commit 6cd6c3c); runs/signoff.csv
+holds sign-off's own. No release has been made: release 1.0 waits for a top
+that sign-off passes, which the two tool rows prevent.
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
 RTL is frozen as it stands at commit d144c56, the last commit that changed
@@ -132,7 +124,7 @@ signoff/pending with its figure. Beyond those rows:
   partition's current spread over the via stacks that land on its pins. It
   reproduces sign-off's figure exactly when it keeps sign-off's attachment,
   and its planted faults (`make ir-partitions-fault`) fail it. Tried again
-  on r13c, r14a, r14b, r15, r17, r19 and r20 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
+  on r13c, r14a, r14b, r15, r17, r19, r20 and r21 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - The mutant bar (25 of 30 caught against 26) is open as a tool
@@ -172,17 +164,27 @@ signoff/pending with its figure. Beyond those rows:
   were 8.09% of its cell area. The late-leaf step made no swap in r19.
 - The partition SDCs of commit d04b1fb (the top tree's spread at every
   port) and resolve's line gate enables close every port budget in flat
-  timing (r20), and cost area: the bank's hold buffers are 9.66% of its
-  cell area, near the limit of 10%, and resolve's final utilization moved
-  over its band (55.2%).
-- The bank's routing short (pending) did not yield to routing the nets
-  around it again (trial 2 of r20). An M5 obstruction over the strip inside
-  each SRAM's pin edge routed the bank clean (trial 3 of r20), but its ECO
-  then left 244 violations on M1 and M2 in the logic band, whose cause was
-  not found; not adopted. The fix needs a rebuild of the bank and of the
-  top.
-- The top's ECO detailed route has met pins without access point (DRT-1231)
-  on scan flops and routes their nets again; none occurred in r13 or r14.
+  timing (r20, r21), and cost area: the bank's hold buffers are 9.66% of
+  its cell area, near the limit of 10%, and resolve's final utilization
+  moved over its band (55.2%). Delay cells for resolve's hold repair, as at
+  the top, gave 53.0% but left the scan_en and rst port nets unrepaired
+  (trial 2 of r21; the repair takes one buffer cell, HB4xp67, which cannot
+  drive those nets), so resolve's utilization stays open.
+- The bank's route stage keeps M5 signal wires off the strip from 0.04 to
+  0.40 um inside each slot SRAM's pin edge, as obstructions that stay in its
+  database: the router had dropped a via from an M5 track there into the
+  SRAM's M4 obstruction (r20's short). The bank has routed clean with it
+  once (r21 and its trial).
+- ECO detailed routing meets pins without access point (DRT-1231) on scan
+  flops: the bank's ECO did in r21, on a net that it had not changed. Such a
+  pin's net loses its wires and detailed routing starts again in a new
+  session (flow/eco.sh); run again in the same session, the router kept the
+  first run's partial work and stopped at 244 violations (trial 3 of r20).
+- The top's slew session moves nets that it does not change, and in r21 its
+  routing took scan_out[3] from +5.9 to -8.7 ps at SS (the flow's
+  summary); the second slew session's threshold-voltage step mended it
+  (+5.4 ps). Each later session can move such a net again; the hold session
+  runs at FF alone and does not time SS.
 - Flat timing counts the top's port delays from a register chosen among all
   levels' registers.
 - The four-state simulation models the asynchronous clear of the
@@ -191,12 +193,12 @@ signoff/pending with its figure. Beyond those rows:
 - Hand-off views (`make handoff`) and the pin-order files are built from the
   final databases; release 1.0 has not been made, since the top is not
   signed off. The integration notes (doc/integration.rst) give r19's
-  figures (r20's open items are listed there too), with a few of r14b and r15 where the layout facts are the same.
+  figures (r21's open items are listed there too), with a few of r14b and r15 where the layout facts are the same.
 - The route and ECO stage summaries before commit 7db1bd5 timed the
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 11 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 11 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

@@ -185,7 +185,19 @@ wire buffers to LVT (setup +5.4 ps) and found no pin over the limit, so it
 routed nothing; the hold session buffered 8 register pins.
 
 CI (``.ci/run`` in a clean clone with an empty HOME): commit 6cd6c3c rc 0
-in 957 s, at the lowest priority beside the top's ECO sessions.
+in 957 s, at the lowest priority beside the top's ECO sessions; commit
+78e91c7 (this record's first commit) rc 0 in 521 s, beside the release-bar
+runs below.
+
+Release bars
+============
+
+``signoff run --release`` on r21's results, after the make, each run with
+an output folder of its own (06:02 to 06:39): tbuf_bank SIGNOFF PASS (30
+passed; not applicable frozen, antenna, rebuilt, levels), tbuf_resolve
+SIGNOFF PASS (28 passed; not applicable frozen, macros, antenna, rebuilt,
+levels, faults), tbuf SIGNOFF FAIL (28 passed; failed ir and mutants, the
+two tool rows, which --release does not leave open). No release was made.
 
 Hand-off views and tap spread
 =============================

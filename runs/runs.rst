@@ -495,3 +495,13 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,624 um2 cells
+   * - r21 release bars
+     - all
+     - signoff run --release on r21's results: bank PASS, resolve PASS,
+       top FAIL on its two tool rows (ir, mutants); no release made
+     - as r21
+     - as r21
+     - as r21
+     - 0
+     - as r21
+     - as r21

@@ -20,6 +20,10 @@ holds as tool limitations, the static drop and the mutant bar, so the top is
 not signed off and no release has been made (`signoff run --release` allows
 nothing open). The project's own checks pass but one: resolve's final
 utilization, 55.2% against the band of 50 +/- 5, is open (pending).
+`signoff run --release` on r21's results (each with its own output folder)
+gives SIGNOFF PASS for tbuf_bank (30 checks passed) and tbuf_resolve (28),
+and SIGNOFF FAIL for tbuf (28 passed; failed ir and mutants, the two tool
+rows).
 
 What r21 closed, each open in r20: the bank's routing short (M5 kept off
 the strip inside each slot SRAM's pin edge, commit ab7d2d1, with the ECO's
@@ -198,7 +202,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 11 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 11 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

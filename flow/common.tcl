@@ -144,6 +144,11 @@ proc repair_hold {args} {
     if {$failed} {
         error $message
     }
+    # A level may let the plain buffers repair what the delay cells leave (hold_buffer_fallback)
+    # A delay cell drives too weakly to split a net of high fanout, so repair leaves such nets alone.
+    if {[info exists ::hold_buffer_fallback] && $::hold_buffer_fallback} {
+        repair_timing -hold {*}$args
+    }
 }
 
 # Test ports that the functional constraints hold by case analysis

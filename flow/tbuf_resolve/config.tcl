@@ -15,6 +15,15 @@ set macro_row_halo 2.0
 set row_min_width 0
 set scan_exclude {}
 
+# Hold repair
+# Delay cells give hold more delay for their area than chains of BUFx2 (repair_hold in flow/common.tcl).
+# With BUFx2 alone the repair put 2,994 buffers in and the final utilization came to 55.2% (run r21),
+# over the 50 +/- 5% band; with the delay cells alone 1,009 cells gave 53.0%, but the scan_en and rst
+# port nets, which fan out to every register, took none and hold missed by 8.9 ps at FF (trial 2 of
+# run r21). The plain buffers repair what the delay cells leave.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_fallback 1
+
 # Power grid
 set m4_strap_pitch 5.4
 set m5_strap_pitch 5.4

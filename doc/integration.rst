@@ -465,15 +465,16 @@ Open items
 The figures of this note come from run r19, a ``make signoff`` from an
 empty build folder at commit af0ef77 (its project checks rerun by hand),
 whose partitions equal r15's and r17's byte for byte; not from a release
-run: no release has been made, since the top is not signed off. Run r20
-(commit 0269857, resumed at 20c2b41) rebuilt every level with the partition
-constraints of commit d04b1fb, and run r21 (commit 6cd6c3c, one
-uninterrupted make) rebuilt the bank with M5 kept off the strip inside each
-SRAM's pin edge and the top with a second slew session; their figures are
-in runs/r20_closure_make.rst, runs/r21_closure_make.rst and the README.
-In r21 both partitions give SIGNOFF PASS and the top SIGNOFF OPEN.
-signoff/pending lists every sign-off miss and every miss of the project's
-own checks with its figure. Open at r21:
+run: no release has been made, since the top is not signed off. Runs r20,
+r21 and r22 rebuilt every level since (r20 with the partition constraints
+of commit d04b1fb, r21 with M5 kept off the strip inside each SRAM's pin
+edge and a second slew session at the top, r22 at commit 8b6c2d0 with
+delay cells for resolve's hold repair); their figures are in
+runs/r20_closure_make.rst, runs/r21_closure_make.rst,
+runs/r22_closure_make.rst and the README. In r22 both partitions give
+SIGNOFF PASS and the top SIGNOFF OPEN. signoff/pending lists every
+sign-off miss and every miss of the project's own checks with its figure.
+Open at r22:
 
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the
@@ -482,7 +483,14 @@ own checks with its figure. Open at r21:
   limitation (sign-off does not set aside the read-enable mutant for the
   kit's register-file macro; the README and signoff/pending give the
   argument).
-- Resolve's final utilization, 55.2% against the band of 50 +/- 5.
+- Two partition scan inputs over their setup share at SS in func in flat
+  timing: ``u_resolve/scan_in[1]`` by 8.3 ps and ``u_bank3/scan_in[0]`` by
+  0.2 ps. The top brings about 260 ps of slew to those pins, while each
+  partition times its inputs as driven by a BUFx2 at the pin, and its
+  timing views give the top a setup constraint that does not depend on the
+  slew. If you time a partition on its own views, keep the slew at its
+  input pins near a BUFx2's.
 
-The partitions' port budgets hold in flat timing at SS and FF in every
-mode (r20, r21); they were the open items of r19.
+Resolve's final utilization, open at r21 (55.2%), is 53.5% in r22. The
+partitions' hold shares hold in flat timing at FF in every mode (r20 to
+r22).

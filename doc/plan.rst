@@ -1121,6 +1121,17 @@ hold (+8.6 and +5.3 ps in r17), the bank at +5.1 and +2.4 ps (+10.0 and
 area (6.95%) and 9.66% of the bank's (8.50%), under the limit of 10%. Flat
 timing with them waits for the next make.
 
+Resolve's buffers took its final utilization to 55.2% (runs r20 and r21),
+over the band of 50 +/- 5 that the final check holds a level to. Resolve's
+hold repair therefore uses the delay cells HB1xp67 to HB4xp67, as the top's
+does, and then the plain buffers for what they leave: a delay cell cannot
+drive a net of high fanout, and with the delay cells alone the ``scan_en``
+and ``rst`` port nets took no buffer and missed hold by 8.9 ps (trial 2 of
+run r21). In run r22 the clock stage's repair put 994 HB4xp67 in and the
+plain buffers the rest; resolve ends with 1,373 hold buffers, 4.57% of its
+cell area, at 53.5% utilization, with sign-off's setup +14.6 ps and hold
++5.5 ps.
+
 
 Cells and SLOTS
 ===============

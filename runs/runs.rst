@@ -505,3 +505,30 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - as r21
      - as r21
+   * - r22
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at 8b6c2d0 (checkout moved on
+       to bac6015, a change of signoff/pending alone, before sign-off);
+       resolve's hold repair with delay cells, then plain buffers for
+       the nets that they leave; sign-off: bank PASS (r21's layout),
+       resolve PASS; resolve utilization 53.5%
+     - bank +13.2, resolve +14.6
+     - 0
+     - bank +2.4, resolve +5.5
+     - 0
+     - drc clean, 0 router violations
+     - hold buffers 9.66%, 4.57%
+   * - r22
+     - tbuf
+     - same make; sign-off OPEN (27 passed; open only the tool rows ir
+       and mutants); flat timing FAIL on two setup shares at SS in func
+       (u_resolve/scan_in[1] 8.3 ps over, u_bank3/scan_in[0] 0.2 ps
+       over: about 260 ps of slew from the top at those pins), every
+       hold share kept; skew 94.8 / 60.6 ps, insertion 563.0 ps, taps
+       7.3 / 17.0 ps
+     - +13.7
+     - 0
+     - +4.3
+     - 0
+     - drc clean, 0 router violations
+     - 2,628 um2 cells

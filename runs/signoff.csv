@@ -2,19 +2,19 @@ name,figure,value
 tbuf,bench_fragments_per_cycle,8
 tbuf,bench_holdoff_cycles,260
 tbuf,bench_resolve_cycles,256
-tbuf,cell_area_um2,2624.37
+tbuf,cell_area_um2,2628.31
 tbuf,core_area_um2,53069.3
 tbuf,die_area_um2,53596.3
 tbuf,excepted_endpoints,36
 tbuf,exceptions,12
-tbuf,hold_slack_ns,0.003008
+tbuf,hold_slack_ns,0.004251
 tbuf,max_delays_ns,11.111
 tbuf,period_ns,1.111
-tbuf,power_mw,344.216
-tbuf,setup_slack_ns,0.005544
+tbuf,power_mw,344.061
+tbuf,setup_slack_ns,0.013734
 tbuf,synth_cells,10275
 tbuf,timed_endpoints,25158
-tbuf,wire_length_um,257047
+tbuf,wire_length_um,256500
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256
@@ -33,15 +33,15 @@ tbuf_bank,wire_length_um,142191
 tbuf_resolve,bench_fragments_per_cycle,8
 tbuf_resolve,bench_holdoff_cycles,260
 tbuf_resolve,bench_resolve_cycles,256
-tbuf_resolve,cell_area_um2,2926.07
+tbuf_resolve,cell_area_um2,2837.14
 tbuf_resolve,core_area_um2,5370.86
 tbuf_resolve,die_area_um2,5565.83
 tbuf_resolve,excepted_endpoints,0
 tbuf_resolve,exceptions,2
-tbuf_resolve,hold_slack_ns,0.005184
+tbuf_resolve,hold_slack_ns,0.00554
 tbuf_resolve,period_ns,1.111
-tbuf_resolve,power_mw,4.86528
-tbuf_resolve,setup_slack_ns,0.009718
+tbuf_resolve,power_mw,4.74485
+tbuf_resolve,setup_slack_ns,0.014561
 tbuf_resolve,synth_cells,15814
 tbuf_resolve,timed_endpoints,11386
-tbuf_resolve,wire_length_um,102183
+tbuf_resolve,wire_length_um,83735.6

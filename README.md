@@ -12,56 +12,58 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the closure pass. The latest run, r21 (runs/r21_closure_make.rst),
+This is the closure pass. The latest run, r22 (runs/r22_closure_make.rst),
 is one uninterrupted `make signoff` from an empty build folder in a fresh
-clone at commit 6cd6c3c (exit 0). Both partitions give SIGNOFF PASS. The top
-gives SIGNOFF OPEN: every check passes but the two rows that signoff/pending
-holds as tool limitations, the static drop and the mutant bar, so the top is
-not signed off and no release has been made (`signoff run --release` allows
-nothing open). The project's own checks pass but one: resolve's final
-utilization, 55.2% against the band of 50 +/- 5, is open (pending).
-`signoff run --release` on r21's results (each with its own output folder)
-gives SIGNOFF PASS for tbuf_bank (30 checks passed) and tbuf_resolve (28),
-and SIGNOFF FAIL for tbuf (28 passed; failed ir and mutants, the two tool
-rows).
+clone at commit 8b6c2d0, whose checkout moved on to commit bac6015 (a
+change of signoff/pending alone, which no flow stage reads) before its
+sign-off and checks began; it ended with exit 2, on flat timing. Both
+partitions give SIGNOFF PASS. The top gives SIGNOFF OPEN: every check
+passes but the two rows that signoff/pending holds as tool limitations,
+the static drop and the mutant bar, so the top is not signed off and no
+release has been made (`signoff run --release` allows nothing open). The
+project's own checks pass but one: flat timing finds two partition scan
+inputs over their setup share at SS in func, `u_resolve/scan_in[1]` by
+8.3 ps and `u_bank3/scan_in[0]` by 0.2 ps (pending, with their cause: the
+top brings about 260 ps of slew to those pins, and the partitions time
+their inputs at a BUFx2's). Run again with those two rows, flat timing
+reads OPEN on them alone.
 
-What r21 closed, each open in r20: the bank's routing short (M5 kept off
-the strip inside each slot SRAM's pin edge, commit ab7d2d1, with the ECO's
-detailed routing in a session of its own, commit 18e9603); the top's setup
-miss on scan_out[3] and its three pins over the slew limit (a second slew
-session with a threshold-voltage step, commit 18e9603); and with the bank's
-verdict the top's levels check.
+What r22 closed, open in r21: resolve's final utilization, 53.5% against
+the band of 50 +/- 5 (55.2% in r21), with delay cells for its hold repair
+and the plain buffers for the nets that they leave (commit 8b6c2d0).
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (27 checks passed) | none | r21 |
-| tbuf_bank | SIGNOFF PASS (29 checks passed) | none | r21 |
-| tbuf | SIGNOFF OPEN (27 checks passed), not signed off | static drop 5.05% / 4.67% (limit 2.5%) and mutants 25 of 30 (bar 26), both tool limitations (pending; stand-ins under Open items) | r21 |
+| tbuf_resolve | SIGNOFF PASS (27 checks passed) | none | r22 |
+| tbuf_bank | SIGNOFF PASS (29 checks passed) | none | r22 |
+| tbuf | SIGNOFF OPEN (27 checks passed), not signed off | static drop 5.05% / 4.67% (limit 2.5%) and mutants 25 of 30 (bar 26), both tool limitations (pending; stand-ins under Open items) | r22 |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +9.7 ps, bank +13.2 ps, top +5.5 ps | r21 |
-| hold slack, extracted | 0 or better | resolve +5.2 ps, bank +2.4 ps, top +3.0 ps | r21 |
-| clock-pin slew at TT | at most 60 ps | met at every level | r21 |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.1 ps, resolve 303.2 ps | r21 |
-| clock insertion, flat, SS | at most 595 ps | 551.2 ps | r21 |
-| clock skew, flat, SS and FF | at most 100 ps | 89.0 ps at SS, 62.1 ps at FF; clk_axi 10.1 and 7.9 ps | r21 |
-| H-tree tap spread, SS and FF | at most 20 ps | 11.9 and 17.3 ps in flat timing | r21 |
-| partition port budgets, flat | each share kept | kept at SS and FF in func, shift and capture (closest: 1.8 ps to spare) | r21 |
-| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r21 |
-| utilization | bank 54%, resolve 50% | 57.8%, 55.2% after tree and hold repair (resolve over the 5-point band, pending) | r21 |
-| SLVT share | at most 28% of cells | bank 0.1%, resolve 0.0%, top 1.1% | r21 |
-| hold buffers | under 10% of cell area | bank 9.66%, resolve 7.47%, top 8.15% | r21 |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r21 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r21 |
-| lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage, r21 |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r21 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +14.6 ps, bank +13.2 ps, top +13.7 ps | r22 |
+| hold slack, extracted | 0 or better | resolve +5.5 ps, bank +2.4 ps, top +4.3 ps | r22 |
+| clock-pin slew at TT | at most 60 ps | met at every level | r22 |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.1 ps, resolve 303.8 ps | r22 |
+| clock insertion, flat, SS | at most 595 ps | 563.0 ps | r22 |
+| clock skew, flat, SS and FF | at most 100 ps | 94.8 ps at SS, 60.6 ps at FF; clk_axi 8.7 and 7.3 ps | r22 |
+| H-tree tap spread, SS and FF | at most 20 ps | 7.3 and 17.0 ps in flat timing | r22 |
+| partition port budgets, flat | each share kept | every hold share kept at FF in every mode (closest: 6.5 ps to spare); setup shares kept but two scan inputs at SS in func, 8.3 and 0.2 ps over (pending) | r22 |
+| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r22 |
+| utilization | bank 54%, resolve 50% | 57.8%, 53.5% after tree and hold repair (each within its band of 5 points) | r22 |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0.0%, top 1.1% | r22 |
+| hold buffers | under 10% of cell area | bank 9.66%, resolve 4.57%, top 8.27% | r22 |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r22 |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r22 |
+| lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage, r22 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r22 |
 
-Every figure of the tables comes from r21 (commit 6cd6c3c); runs/signoff.csv
-holds sign-off's own. No release has been made: release 1.0 waits for a top
-that sign-off passes, which the two tool rows prevent.
+Every figure of the tables comes from r22 (built from commit 8b6c2d0, the
+same files as bac6015); runs/signoff.csv holds sign-off's own. No release
+has been made: release 1.0 waits for a top that sign-off passes, which the
+two tool rows prevent, and for flat timing without the two scan input
+shares.
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
 RTL is frozen as it stands at commit d144c56, the last commit that changed
@@ -168,12 +170,11 @@ signoff/pending with its figure. Beyond those rows:
   were 8.09% of its cell area. The late-leaf step made no swap in r19.
 - The partition SDCs of commit d04b1fb (the top tree's spread at every
   port) and resolve's line gate enables close every port budget in flat
-  timing (r20, r21), and cost area: the bank's hold buffers are 9.66% of
-  its cell area, near the limit of 10%, and resolve's final utilization
-  moved over its band (55.2%). Delay cells for resolve's hold repair, as at
-  the top, gave 53.0% but left the scan_en and rst port nets unrepaired
-  (trial 2 of r21; the repair takes one buffer cell, HB4xp67, which cannot
-  drive those nets), so resolve's utilization stays open.
+  timing (r20 to r22), and cost area: the bank's hold buffers are 9.66% of
+  its cell area, near the limit of 10%. Resolve's hold repair uses delay
+  cells (HB1xp67 to HB4xp67) and then the plain buffers for the nets that
+  they leave (commit 8b6c2d0), which brought its final utilization from
+  55.2% (r21) to 53.5% (r22), inside its band of 50 +/- 5.
 - The bank's route stage keeps M5 signal wires off the strip from 0.04 to
   0.40 um inside each slot SRAM's pin edge, as obstructions that stay in its
   database: the router had dropped a via from an M5 track there into the
@@ -189,6 +190,16 @@ signoff/pending with its figure. Beyond those rows:
   summary); the second slew session's threshold-voltage step mended it
   (+5.4 ps). Each later session can move such a net again; the hold session
   runs at FF alone and does not time SS.
+- The top does not bound the slew at the partitions' input pins below the
+  320 ps limit, and sign-off does not judge those pins, since the
+  partitions' timing views give them no limit. A timing session of r22's
+  final top at SS (outside the repository) read 108 partition input pins
+  over 150 ps and one over the limit: `u_bank3/scan_in[1]` at 381.8 ps. The
+  top's slew sessions count partition pins only when they run with a
+  margin (7_eco_slew does, at 5%), and the second slew session, at no
+  margin, and the hold session after it do not look at them. The same
+  slew is the cause of the two scan input shares over budget in flat
+  timing.
 - Flat timing counts the top's port delays from a register chosen among all
   levels' registers.
 - The four-state simulation models the asynchronous clear of the
@@ -197,7 +208,7 @@ signoff/pending with its figure. Beyond those rows:
 - Hand-off views (`make handoff`) and the pin-order files are built from the
   final databases; release 1.0 has not been made, since the top is not
   signed off. The integration notes (doc/integration.rst) give r19's
-  figures (r21's open items are listed there too), with a few of r14b and r15 where the layout facts are the same.
+  figures (r22's open items are listed there too), with a few of r14b and r15 where the layout facts are the same.
 - The route and ECO stage summaries before commit 7db1bd5 timed the
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.

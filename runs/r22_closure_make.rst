@@ -196,6 +196,14 @@ folder (both exit 0; the views are not committed). The tap-spread report
     FF  spread at the taps  17.2 ps (115.4 to 132.7 ps); axi_clk pin 292.0 ps,  7.1 ps after the AXI registers' mean
 
 ``signoff run --release`` on r22's results, each level with an output
-folder of its own, 3 threads each: see the run table's row "r22 release
-bars". No release was made, since the project's flat timing fails on the
-two shares above as well as the top's two tool rows.
+folder of its own, 3 threads each (10:59 to 12:07): tbuf_bank SIGNOFF PASS
+(30 passed; not applicable frozen, antenna, rebuilt, levels), tbuf_resolve
+SIGNOFF PASS (28 passed; not applicable frozen, macros, antenna, rebuilt,
+levels, faults), tbuf SIGNOFF FAIL (28 passed; failed ir and mutants, the
+two tool rows, which --release does not leave open). No release was made,
+since the top fails its release bar and the project's flat timing fails
+on the two shares above.
+
+CI (``.ci/run`` in a clean clone with an empty HOME): commit 98a98d0 (this
+record's first commit) rc 0 in 774 s, beside the release-bar runs and a
+trial.

@@ -532,3 +532,14 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,628 um2 cells
+   * - r22 release bars
+     - all
+     - signoff run --release on r22's results: bank PASS (30 passed),
+       resolve PASS (28), top FAIL on its two tool rows (ir, mutants; 28
+       passed); no release made
+     - as r22
+     - as r22
+     - as r22
+     - 0
+     - as r22
+     - as r22

@@ -26,7 +26,10 @@ inputs over their setup share at SS in func, `u_resolve/scan_in[1]` by
 8.3 ps and `u_bank3/scan_in[0]` by 0.2 ps (pending, with their cause: the
 top brings about 260 ps of slew to those pins, and the partitions time
 their inputs at a BUFx2's). Run again with those two rows, flat timing
-reads OPEN on them alone.
+reads OPEN on them alone. `signoff run --release` on r22's results (each
+with its own output folder) gives SIGNOFF PASS for tbuf_bank (30 checks
+passed) and tbuf_resolve (28), and SIGNOFF FAIL for tbuf (28 passed;
+failed ir and mutants, the two tool rows).
 
 What r22 closed, open in r21: resolve's final utilization, 53.5% against
 the band of 50 +/- 5 (55.2% in r21), with delay cells for its hold repair
@@ -213,7 +216,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 11 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

@@ -173,6 +173,17 @@ set eco_repeater_cell BUFx4_ASAP7_75t_L
 # cells' 320 ps limit (max_transition of every input pin in the kit's Liberty): the last fast session's
 # changes and the router left lane_depth[94]_reg/D at 357 ps after a slow session (run r13).
 set eco_slew_limit_ps 320.0
+
+# A partition's input pin has a bound of its own, at every margin and in every slow session
+# The partitions' timing views give their input pins scalar setup and hold constraints and no slew
+# limit, and each partition times its inputs from a BUFx2 driving its own pin alone (about 11 ps), so
+# the top's slew at the pin shows only in flat timing. In run r22 the top's final layout read 108
+# partition input pins over 150 ps at SS, 33 over 250 ps and u_bank3/scan_in[1] at 381.8 ps (a BUFx4
+# 60 um away, its wire routed on the lower metals at 5.4 kOhm and 38 fF); resolve's delay cell at
+# u_resolve/scan_in[1] took 162 ps at 261 ps of slew against 103.5 ps in resolve's own timing, and
+# flat timing read that input share 8.3 ps over, u_bank3/scan_in[0] 0.2 ps over at 256 ps. Each net
+# that drives a partition input pin over this bound at the slow corner gets a repeater.
+set eco_partition_pin_slew_ps 150.0
 proc add_slew_repeaters {{margin_pct 0}} {
     set block [ord::get_db_block]
     sta::redirect_string_begin
@@ -184,14 +195,14 @@ proc add_slew_repeaters {{margin_pct 0}} {
         set threshold [expr {$::eco_slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
         # Driver pins count too: an input port's buffer driving a partition pin alone reached 321.4 ps at
         # its own output in sign-off (input660/Y, run r14 trial), where no load pin has a limit of its own.
-        # A partition's input pin counts too, against the same limit, although its timing view gives it
-        # none: the driver of u_bank3/scan_in[1], an input buffer 170 um away, came out at 304.4 ps and
+        # A partition's input pin counts below, against its own bound, although its timing view gives it
+        # no limit: the driver of u_bank3/scan_in[1], an input buffer 170 um away, came out at 304.4 ps and
         # the partition pin at 541.5 ps, 17.1 ps over the bank's input share in flat timing (run r15
         # trial), where its twin one run earlier had just crossed the threshold and been buffered.
         foreach pin [get_pins -hierarchical *] {
             set direction [get_property $pin direction]
             set partition [expr {[get_property [get_cells -of_objects $pin] ref_name] in $::hard_blocks}]
-            if {$direction ni {input output} || ($partition && $direction != "input")} {
+            if {$direction ni {input output} || $partition} {
                 continue
             }
             set slew [get_property $pin slew_max]
@@ -200,6 +211,24 @@ proc add_slew_repeaters {{margin_pct 0}} {
             }
         }
     }
+    # Partition input pins, against the lower of their own bound and the margin's threshold
+    set bound $::eco_partition_pin_slew_ps
+    if {$margin_pct > 0} {
+        set bound [expr {min($bound, $threshold)}]
+    }
+    set partition_pins 0
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] != "input"
+            || [get_property [get_cells -of_objects $pin] ref_name] ni $::hard_blocks} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew != "" && $slew > $bound} {
+            lappend margin_pins $pin
+            incr partition_pins
+        }
+    }
+    puts "ECO: $partition_pins partition input pins over [format %.0f $bound] ps"
     # The database's net is taken from the timer's, since a bus bit's name is escaped in the database
     # (lane_depth\[65\]) and a lookup by the timer's name misses it. The pins of the margin scan are kept
     # as objects, because the escaped name of a partition's bus pin (u_bank3/scan_in\[1\]) finds no pin.

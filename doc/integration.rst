@@ -37,10 +37,9 @@ The instance
 
 The outlines are those of the hand-off LEFs of the existing databases.
 
-The hand-off LEFs of runs r14b and r15 (the same layout) give the outlines as SIZE
-323.298 BY 165.78 (``tbuf``), 136.998 BY 69.12 (``tbuf_bank``) and 39.042 BY
-142.56 (``tbuf_resolve``). No release has been made; these are the figures
-of the last full build, not of a release run.
+The hand-off LEFs of release 1.0 (run r23, ``make handoff``) give the
+outlines as SIZE 323.298 BY 165.78 (``tbuf``), 136.998 BY 69.12
+(``tbuf_bank``) and 39.042 BY 142.56 (``tbuf_resolve``).
 
 The origin of ``tbuf`` is its south-west corner. Its pins are on the south
 and west edges, so those edges must face the shader export, the memory write
@@ -125,11 +124,12 @@ memory write path must be clocked from the same clock tree as ``clk``. The
 fragment and pixel budgets count from the mean arrival at the block's port
 registers, so you must balance your own tree to that arrival.
 
-In run r19 (``make tap-spread``) the top's own core registers see ``clk``
-at 496.0 ps on average at SS (450.7 to 544.8 ps, a spread of 94.1 ps) and
-at 288.9 ps at FF (266.7 to 317.6 ps, 50.9 ps). Flat timing of the three
-levels puts every register of ``clk`` within 94.1 ps at SS and 59.3 ps at
-FF.
+In run r23 (``make tap-spread``) the top's own core registers see ``clk``
+at 509.9 ps on average at SS (468.0 to 562.7 ps, a spread of 94.7 ps), at
+373.3 ps at TT (345.4 to 414.5 ps) and at 294.3 ps at FF (273.0 to 328.4
+ps, 55.4 ps). Flat timing of the three levels puts every register of
+``clk`` within 94.7 ps at SS and 59.8 ps at FF, the latest 562.7 ps after
+the pin at SS.
 
 ``clk_axi`` is ``clk`` divided by two inside the block, and it leaves the
 block on ``axi_clk``. The AXI port budgets count from the forwarded clock at
@@ -139,10 +139,10 @@ your side of the budget. The block brings the ``axi_clk`` edge out at about
 the mean arrival of ``clk_axi`` at its AXI registers, which is what lets the
 hold budget be 0.
 
-In run r19 the ``axi_clk`` pin sees the edge 20.8 ps after the AXI
-registers' mean arrival at SS (504.0 against 483.2 ps), 12.7 ps after it at
-TT (364.4 against 351.7 ps) and 8.2 ps after it at FF (284.0 against
-275.9 ps).
+In run r23 the ``axi_clk`` pin sees the edge 18.6 ps after the AXI
+registers' mean arrival at SS (508.1 against 489.5 ps), 10.8 ps after it at
+TT (369.9 against 359.1 ps) and 6.5 ps after it at FF (290.6 against
+284.0 ps).
 
 Every rising edge of ``axi_clk`` follows a rising edge of ``clk``, and the
 paths between the two clocks are timed as single-cycle paths of ``clk``. The
@@ -250,12 +250,13 @@ hand their ports to the top with 30% of the period each (333 ps in func), so
 that the top's wire between two partitions gets 445 ps. You need those
 budgets only if you time a partition on its own views.
 
-In run r19 sign-off met setup and hold at every port in func, shift and
-capture at SS, TT and FF (worst setup slack of the top +17.2 ps, worst hold
-slack +4.6 ps, partitions timed by their views). Flat timing of the
-three netlists found resolve's ``line_valid`` inputs 7.7 ps over their setup
-share at SS and partition inputs up to 5.5 ps short of their hold share at
-FF; those are open items.
+In run r23 sign-off met setup and hold at every port in func, shift and
+capture at SS, TT and FF (worst setup slack of the top +11.2 ps, worst hold
+slack +4.3 ps, partitions timed by their views). Flat timing of the three
+netlists keeps every partition's setup and hold share in every mode at SS
+and FF, the closest with 8.2 ps to spare in setup (resolve's
+``line_valid[2]`` at SS) and 6.5 ps in hold (resolve's ``line_data[746]``
+at FF).
 
 
 Power
@@ -314,14 +315,14 @@ sign-off drop figures below rest on that model.
      - Power (sign-off workload, TT)
      - Static drop, VDD / VSS (sign-off)
    * - ``tbuf_bank``
-     - 83.64 mW
-     - 0.36% / 0.36% against 0.5% (run r14a, signed off)
+     - 83.66 mW
+     - 0.36% / 0.36% against 0.5% (run r23, signed off)
    * - ``tbuf_resolve``
-     - 4.83 mW
-     - 0.26% / 0.23% against 0.5% (run r14a, signed off)
+     - 4.74 mW
+     - 0.26% / 0.21% against 0.5% (run r23, signed off)
    * - ``tbuf``
-     - 344.18 mW with the partitions counted at their own runs' power
-     - 5.05% / 4.67% against 2.5% (runs r14b and r15): sign-off hangs each partition's
+     - 344.06 mW with the partitions counted at their own runs' power
+     - 5.05% / 4.67% against 2.5% (run r23): sign-off hangs each partition's
        whole current on one point of each of its straps, a limitation of the
        tool that is an open item; ``make ir-partitions``, with the current
        spread over the via landings on the partitions' pins, reads 1.18% VDD and 2.07% VSS at
@@ -345,13 +346,13 @@ restart synchronizer, and the divider itself.
      - Length
    * - 0 to 7
      - bank k on chains 2k and 2k + 1
-     - 1,361 flops each (``make scan-sim LEVEL=tbuf``, runs r14a and r14b)
+     - 1,361 flops each (``make scan-sim LEVEL=tbuf``, run r23)
    * - 8 and 9
      - resolve
-     - 1,387 flops each (runs r14a and r14b)
+     - 1,387 flops each (run r23)
    * - 10 and 11
      - the top's own logic
-     - 1,654 flops each (runs r14a and r14b)
+     - 1,654 flops each (run r23)
 
 .. list-table::
    :header-rows: 1
@@ -462,19 +463,15 @@ arcs related to itself. Time the AXI interface with the netlist, the SPEF and
 Open items
 ==========
 
-The figures of this note come from run r19, a ``make signoff`` from an
-empty build folder at commit af0ef77 (its project checks rerun by hand),
-whose partitions equal r15's and r17's byte for byte; not from a release
-run: no release has been made, since the top is not signed off. Runs r20,
-r21 and r22 rebuilt every level since (r20 with the partition constraints
-of commit d04b1fb, r21 with M5 kept off the strip inside each SRAM's pin
-edge and a second slew session at the top, r22 at commit 8b6c2d0 with
-delay cells for resolve's hold repair); their figures are in
-runs/r20_closure_make.rst, runs/r21_closure_make.rst,
-runs/r22_closure_make.rst and the README. In r22 both partitions give
-SIGNOFF PASS and the top SIGNOFF OPEN. signoff/pending lists every
-sign-off miss and every miss of the project's own checks with its figure.
-Open at r22:
+The figures of this note come from release 1.0, run r23, a ``make
+signoff`` from an empty build folder at commit 754e2d1 (checkout moved on
+to d9d35db, a change of signoff/pending alone, during sign-off), followed
+by ``make tap-spread`` and ``make handoff``; runs/r23_closure_make.rst
+records it. Both partitions are signed off (SIGNOFF PASS, and PASS under
+``signoff run --release``). The top is not signed off: it gives SIGNOFF
+OPEN, and fails ``signoff run --release``, on two rows that signoff/pending
+holds as limitations of the sign-off tool. Every project check passes,
+flat timing included. Open at r23:
 
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the
@@ -483,14 +480,10 @@ Open at r22:
   limitation (sign-off does not set aside the read-enable mutant for the
   kit's register-file macro; the README and signoff/pending give the
   argument).
-- Two partition scan inputs over their setup share at SS in func in flat
-  timing: ``u_resolve/scan_in[1]`` by 8.3 ps and ``u_bank3/scan_in[0]`` by
-  0.2 ps. The top brings about 260 ps of slew to those pins, while each
-  partition times its inputs as driven by a BUFx2 at the pin, and its
-  timing views give the top a setup constraint that does not depend on the
-  slew. If you time a partition on its own views, keep the slew at its
-  input pins near a BUFx2's.
-
-Resolve's final utilization, open at r21 (55.2%), is 53.5% in r22. The
-partitions' hold shares hold in flat timing at FF in every mode (r20 to
-r22).
+- Each partition times its inputs as driven by a BUFx2 at the pin, and its
+  timing views give the top a setup and hold constraint that does not
+  depend on the slew, and no slew limit. The top keeps the slew at every
+  partition input pin under 150 ps at SS (a timing session of r23's top,
+  outside the repository, read none over 150 ps and 28 over 120 ps), and
+  flat timing judges the result. If you time a partition on its own views,
+  keep the slew at its input pins under 150 ps.

@@ -1092,6 +1092,25 @@ partition's input register, where it is fixed. The neighbour's flop has a
 clock-to-output of about 35 ps at the fast corner, which covers the 20 ps
 tap spread, and flat timing at both corners confirms each path.
 
+Each partition times its inputs as driven by a BUFx2 at its pin, about 11 ps
+of slew at SS, and its timing views give the top a setup and hold constraint
+at each input pin that does not depend on the slew, and no slew limit there.
+The slew that the top brings to a partition's pin shows only in flat timing:
+in run r22 the top brought 261 ps to ``u_resolve/scan_in[1]``, where
+resolve's hold repair had put an HB4xp67 ahead of the port's buffer, which
+took 162 ps at that slew against 103.5 ps in resolve's own timing, and the
+input share came 8.3 ps over; ``u_bank3/scan_in[0]``, at 256 ps, came 0.2 ps
+over. A timing session of r22's top read 108 partition input pins over 150 ps
+at SS. Every slow ECO session of the top (7_eco_slow, 7_eco_slew and
+7_eco_slew2) therefore puts a repeater on each net that brings more than 150
+ps of slew at SS to a partition's input pin (commit 754e2d1), a bound at
+about half the cells' 320 ps limit. In run r23 they put 124, 30 and 1
+repeaters in for 161, 32 and 2 pins over the bound; the final top read no
+partition input pin over 150 ps, the top's setup slack went from +13.7 to
++11.2 ps and its cell area from 2,628.3 to 2,637.8 um2, and flat timing kept
+both shares, ``u_resolve/scan_in[1]`` with 38.3 ps to spare and
+``u_bank3/scan_in[0]`` with 26.7 ps.
+
 Flat timing counts each share from the mean arrival of the chip's clock at
 the partition's registers, with the top's H-tree derated early and late like
 every other path. A port path therefore loses the tree's early-to-late

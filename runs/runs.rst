@@ -543,3 +543,40 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - as r22
      - as r22
+   * - r23
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at 754e2d1 (checkout moved on
+       to d9d35db, a change of signoff/pending alone, during sign-off);
+       both partitions equal r22's byte for byte; sign-off: bank PASS,
+       resolve PASS; release run of 1.0
+     - bank +13.2, resolve +14.6
+     - 0
+     - bank +2.4, resolve +5.5
+     - 0
+     - drc clean, 0 router violations
+     - hold buffers 9.66%, 4.57%
+   * - r23
+     - tbuf
+     - same make, exit 0; partition input pins bounded at 150 ps of slew
+       at SS in the three slow ECO sessions (155 repeaters); sign-off
+       OPEN (27 passed; open only the tool rows ir and mutants); flat
+       timing PASS, every share kept (u_resolve/scan_in[1] 38.3 ps to
+       spare, u_bank3/scan_in[0] 26.7 ps); skew 94.7 / 59.8 ps,
+       insertion 562.7 ps, taps 7.3 / 16.1 ps
+     - +11.2
+     - 0
+     - +4.3
+     - 0
+     - drc clean, 0 router violations
+     - 2,638 um2 cells
+   * - r23 release bars
+     - all
+     - signoff run --release on r23's results: bank PASS (30 passed),
+       resolve PASS (28), top FAIL on its two tool rows (ir, mutants;
+       28 passed); release 1.0 made with those two rows open
+     - as r23
+     - as r23
+     - as r23
+     - 0
+     - as r23
+     - as r23

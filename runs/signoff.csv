@@ -2,19 +2,19 @@ name,figure,value
 tbuf,bench_fragments_per_cycle,8
 tbuf,bench_holdoff_cycles,260
 tbuf,bench_resolve_cycles,256
-tbuf,cell_area_um2,2628.31
+tbuf,cell_area_um2,2637.77
 tbuf,core_area_um2,53069.3
 tbuf,die_area_um2,53596.3
 tbuf,excepted_endpoints,36
 tbuf,exceptions,12
-tbuf,hold_slack_ns,0.004251
+tbuf,hold_slack_ns,0.004268
 tbuf,max_delays_ns,11.111
 tbuf,period_ns,1.111
-tbuf,power_mw,344.061
-tbuf,setup_slack_ns,0.013734
+tbuf,power_mw,344.063
+tbuf,setup_slack_ns,0.01115
 tbuf,synth_cells,10275
 tbuf,timed_endpoints,25158
-tbuf,wire_length_um,256500
+tbuf,wire_length_um,256198
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256

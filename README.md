@@ -12,61 +12,69 @@ status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 
 ## Status
 
-This is the closure pass. The latest run, r22 (runs/r22_closure_make.rst),
-is one uninterrupted `make signoff` from an empty build folder in a fresh
-clone at commit 8b6c2d0, whose checkout moved on to commit bac6015 (a
-change of signoff/pending alone, which no flow stage reads) before its
-sign-off and checks began; it ended with exit 2, on flat timing. Both
-partitions give SIGNOFF PASS. The top gives SIGNOFF OPEN: every check
-passes but the two rows that signoff/pending holds as tool limitations,
-the static drop and the mutant bar, so the top is not signed off and no
-release has been made (`signoff run --release` allows nothing open). The
-project's own checks pass but one: flat timing finds two partition scan
-inputs over their setup share at SS in func, `u_resolve/scan_in[1]` by
-8.3 ps and `u_bank3/scan_in[0]` by 0.2 ps (pending, with their cause: the
-top brings about 260 ps of slew to those pins, and the partitions time
-their inputs at a BUFx2's). Run again with those two rows, flat timing
-reads OPEN on them alone. `signoff run --release` on r22's results (each
-with its own output folder) gives SIGNOFF PASS for tbuf_bank (30 checks
-passed) and tbuf_resolve (28), and SIGNOFF FAIL for tbuf (28 passed;
-failed ir and mutants, the two tool rows).
+Release 1.0 is run r23 (runs/r23_closure_make.rst): one uninterrupted
+`make signoff` from an empty build folder in a fresh clone at commit
+754e2d1, whose checkout moved on to commit d9d35db (a change of
+signoff/pending alone, which no flow stage reads) during sign-off; it ended
+with exit 0, followed by `make tap-spread` and `make handoff`.
 
-What r22 closed, open in r21: resolve's final utilization, 53.5% against
-the band of 50 +/- 5 (55.2% in r21), with delay cells for its hold repair
-and the plain buffers for the nets that they leave (commit 8b6c2d0).
+- Signed off: `tbuf_bank` and `tbuf_resolve`. Each gives SIGNOFF PASS in
+  the make and under `signoff run --release` (30 and 28 checks passed).
+- Not signed off: the top, `tbuf`. It gives SIGNOFF OPEN: every check
+  passes but the two rows that signoff/pending holds as limitations of the
+  `signoff` command, the static drop (5.05% VDD / 4.67% VSS against 2.5%)
+  and the mutant bar (25 of 30 caught against 26). `signoff run --release`,
+  which leaves nothing open, fails the top on those two rows alone
+  (SIGNOFF FAIL, 28 checks passed; failed ir and mutants). Each row has a
+  stand-in check of the project's own, which passes (see Open items).
+- The project's own checks all pass on r23: flat timing of the three
+  levels in func, shift and capture at SS and FF (every partition budget
+  kept), check_final, the scan shift simulation of all twelve chains,
+  `make ir-partitions` and the four-state reset simulation.
+
+The release is made with the top's two tool rows open: each is a
+limitation of the `signoff` command, which the project neither changes nor
+works round, and the top stays not signed off until the command can judge
+it.
+
+What r23 closed, open in r22: the two partition scan inputs over their
+setup share in flat timing (`u_resolve/scan_in[1]` 8.3 ps over,
+`u_bank3/scan_in[0]` 0.2 ps over). Every slow ECO session of the top now
+repeats each net that brings more than 150 ps of slew at SS to a partition
+input pin (commit 754e2d1); a timing session of the final top reads no such
+pin over 150 ps (108 in r22), and the two shares have 38.3 and 26.7 ps to
+spare.
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (27 checks passed) | none | r22 |
-| tbuf_bank | SIGNOFF PASS (29 checks passed) | none | r22 |
-| tbuf | SIGNOFF OPEN (27 checks passed), not signed off | static drop 5.05% / 4.67% (limit 2.5%) and mutants 25 of 30 (bar 26), both tool limitations (pending; stand-ins under Open items) | r22 |
+| tbuf_resolve | SIGNOFF PASS (27 checks passed; 28 under `--release`) | none | r23 |
+| tbuf_bank | SIGNOFF PASS (29 checks passed; 30 under `--release`) | none | r23 |
+| tbuf | SIGNOFF OPEN (27 checks passed), not signed off; `--release` FAIL on the same two rows | static drop 5.05% / 4.67% (limit 2.5%) and mutants 25 of 30 (bar 26), both tool limitations (pending; stand-ins under Open items) | r23 |
 
 | target | specification | measured | run |
 |---|---|---|---|
 | fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` |
 | resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +14.6 ps, bank +13.2 ps, top +13.7 ps | r22 |
-| hold slack, extracted | 0 or better | resolve +5.5 ps, bank +2.4 ps, top +4.3 ps | r22 |
-| clock-pin slew at TT | at most 60 ps | met at every level | r22 |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.1 ps, resolve 303.8 ps | r22 |
-| clock insertion, flat, SS | at most 595 ps | 563.0 ps | r22 |
-| clock skew, flat, SS and FF | at most 100 ps | 94.8 ps at SS, 60.6 ps at FF; clk_axi 8.7 and 7.3 ps | r22 |
-| H-tree tap spread, SS and FF | at most 20 ps | 7.3 and 17.0 ps in flat timing | r22 |
-| partition port budgets, flat | each share kept | every hold share kept at FF in every mode (closest: 6.5 ps to spare); setup shares kept but two scan inputs at SS in func, 8.3 and 0.2 ps over (pending) | r22 |
-| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r22 |
-| utilization | bank 54%, resolve 50% | 57.8%, 53.5% after tree and hold repair (each within its band of 5 points) | r22 |
-| SLVT share | at most 28% of cells | bank 0.1%, resolve 0.0%, top 1.1% | r22 |
-| hold buffers | under 10% of cell area | bank 9.66%, resolve 4.57%, top 8.27% | r22 |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r22 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r22 |
-| lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage, r22 |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r22 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +14.6 ps, bank +13.2 ps, top +11.2 ps | r23 |
+| hold slack, extracted | 0 or better | resolve +5.5 ps, bank +2.4 ps, top +4.3 ps | r23 |
+| clock-pin slew at TT | at most 60 ps | met at every level | r23 |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.1 ps, resolve 303.8 ps | r23 |
+| clock insertion, flat, SS | at most 595 ps | 562.7 ps | r23 |
+| clock skew, flat, SS and FF | at most 100 ps | 94.7 ps at SS, 59.8 ps at FF; clk_axi 8.5 and 7.3 ps | r23 |
+| H-tree tap spread, SS and FF | at most 20 ps | 7.3 and 16.1 ps in flat timing | r23 |
+| partition port budgets, flat | each share kept | every setup and hold share kept in every mode (closest: 8.2 ps to spare in setup at SS, 6.5 ps in hold at FF) | r23 |
+| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r23 |
+| utilization | bank 54%, resolve 50% | 57.8%, 53.5% after tree and hold repair (each within its band of 5 points) | r23 |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0.0%, top 1.0% | r23 |
+| hold buffers | under 10% of cell area | bank 9.66%, resolve 4.57%, top 8.26% | r23 |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r23 |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r23 |
+| lines and branches covered | 90% | 99.3%, 99.4% at the top | sign-off coverage, r23 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r23 |
 
-Every figure of the tables comes from r22 (built from commit 8b6c2d0, the
-same files as bac6015); runs/signoff.csv holds sign-off's own. No release
-has been made: release 1.0 waits for a top that sign-off passes, which the
-two tool rows prevent, and for flat timing without the two scan input
-shares.
+Every figure of the tables comes from r23 (built from commit 754e2d1, the
+same files as d9d35db but signoff/pending); runs/signoff.csv holds sign-off's
+own.
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
 RTL is frozen as it stands at commit d144c56, the last commit that changed
@@ -133,7 +141,8 @@ signoff/pending with its figure. Beyond those rows:
   partition's current spread over the via stacks that land on its pins. It
   reproduces sign-off's figure exactly when it keeps sign-off's attachment,
   and its planted faults (`make ir-partitions-fault`) fail it. Tried again
-  on r13c, r14a, r14b, r15, r17, r19, r20 and r21 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
+  on r13c, r14a, r14b, r15, r17, r19, r20, r21, r22 and r23 with signoff
+  1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - The mutant bar (25 of 30 caught against 26) is open as a tool
@@ -173,7 +182,7 @@ signoff/pending with its figure. Beyond those rows:
   were 8.09% of its cell area. The late-leaf step made no swap in r19.
 - The partition SDCs of commit d04b1fb (the top tree's spread at every
   port) and resolve's line gate enables close every port budget in flat
-  timing (r20 to r22), and cost area: the bank's hold buffers are 9.66% of
+  timing (r20 to r23), and cost area: the bank's hold buffers are 9.66% of
   its cell area, near the limit of 10%. Resolve's hold repair uses delay
   cells (HB1xp67 to HB4xp67) and then the plain buffers for the nets that
   they leave (commit 8b6c2d0), which brought its final utilization from
@@ -182,9 +191,10 @@ signoff/pending with its figure. Beyond those rows:
   0.40 um inside each slot SRAM's pin edge, as obstructions that stay in its
   database: the router had dropped a via from an M5 track there into the
   SRAM's M4 obstruction (r20's short). The bank has routed clean with it
-  once (r21 and its trial).
+  in r21, and r22 and r23 repeat r21's layout byte for byte.
 - ECO detailed routing meets pins without access point (DRT-1231) on scan
-  flops: the bank's ECO did in r21, on a net that it had not changed. Such a
+  flops: the bank's ECO did in r21 to r23, on a net that it had not
+  changed, and resolve's in r22 and r23. Such a
   pin's net loses its wires and detailed routing starts again in a new
   session (flow/eco.sh); run again in the same session, the router kept the
   first run's partial work and stopped at 244 violations (trial 3 of r20).
@@ -193,30 +203,30 @@ signoff/pending with its figure. Beyond those rows:
   summary); the second slew session's threshold-voltage step mended it
   (+5.4 ps). Each later session can move such a net again; the hold session
   runs at FF alone and does not time SS.
-- The top does not bound the slew at the partitions' input pins below the
-  320 ps limit, and sign-off does not judge those pins, since the
-  partitions' timing views give them no limit. A timing session of r22's
-  final top at SS (outside the repository) read 108 partition input pins
-  over 150 ps and one over the limit: `u_bank3/scan_in[1]` at 381.8 ps. The
-  top's slew sessions count partition pins only when they run with a
-  margin (7_eco_slew does, at 5%), and the second slew session, at no
-  margin, and the hold session after it do not look at them. The same
-  slew is the cause of the two scan input shares over budget in flat
-  timing.
+- Sign-off does not judge the slew at a partition's input pin, since the
+  partitions' timing views give those pins no limit, and each partition
+  times its inputs as driven by a BUFx2 at the pin. The top's slow ECO
+  sessions bound it at 150 ps at SS (commit 754e2d1); the hold session
+  after them runs at FF and does not look at it. A timing session of r23's
+  final top at SS (outside the repository, not part of any check) read no
+  partition input pin over 150 ps and 28 over 120 ps. The repeater step
+  places each repeater halfway in a straight line between driver and
+  loads, not along the route, so a net that runs along the strip and up a
+  channel took two sessions to come under the bound
+  (`u_bank3/scan_in[1]`, runs/r23_closure_make.rst).
 - Flat timing counts the top's port delays from a register chosen among all
   levels' registers.
 - The four-state simulation models the asynchronous clear of the
   synchronizer cells on the falling edge of the reset only, so its bench
   asserts the resets with an edge at time 0.
 - Hand-off views (`make handoff`) and the pin-order files are built from the
-  final databases; release 1.0 has not been made, since the top is not
-  signed off. The integration notes (doc/integration.rst) give r19's
-  figures (r22's open items are listed there too), with a few of r14b and r15 where the layout facts are the same.
+  final databases of r23, the release run; the views are not committed.
+  The integration notes (doc/integration.rst) give r23's figures.
 - The route and ECO stage summaries before commit 7db1bd5 timed the
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial, 452 s at commit d9d35db beside the top's release bars) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

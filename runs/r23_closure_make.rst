@@ -84,7 +84,8 @@ in the three slow sessions:
      - Setup after its routing (flow summary, SS)
    * - 7_eco_slow
      - 161
-     - 124 (94 moved onto rows clear of the macros); detailed routing
+     - 124 (94 of the session's new cells moved onto rows clear of the
+       macros); detailed routing
        2,836 violations after its first pass, 0 at the end
      - +11.5 ps (+12.3 in r22)
    * - 7_eco_slew (5% margin)
@@ -98,11 +99,10 @@ in the three slow sessions:
 
 The fast session put 47 hold buffers in and the hold session 6; every
 session of the top routed to 0 violations and none met DRT-1231. The
-partitions' ECOs met it as in r22 (the bank on
+partitions' ECOs met it as in r21 and r22 (the bank on
 ``u_lane0.g_behind[3].behind_reg[63]_reg/SE``, resolve on
 ``g_pixel[2].u_pixel.b_product[132]_reg/D``) and routed clean in a new
-session. The top's cell
-area is 2,637.8 um2 (2,628.3 in r22).
+session. The top's cell area is 2,637.8 um2 (2,628.3 in r22).
 
 The nets with the slowest pins run on the lower metals along the strip and
 the channels: ``u_bank3/scan_in[1]`` (r22: 381.8 ps) is driven from a
@@ -199,4 +199,5 @@ not leave open; 16:38 to 17:00, 6 threads). Release 1.0 is made on these
 results, with the top's two tool rows open and the top not signed off.
 
 CI (``.ci/run`` in a clean clone with an empty HOME): commit d9d35db rc 0
-in 452 s, beside the top's release bars.
+in 452 s, beside the top's release bars; commit e98aad6 (this record's
+first commit) rc 0 in 406 s.

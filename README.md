@@ -226,7 +226,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial, 452 s at commit d9d35db beside the top's release bars) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial, 452 s at commit d9d35db beside the top's release bars, 406 s at commit e98aad6) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top, the
 four-state simulation and its planted fault, the SRAM read count's planted
 fault, the flow through placement of

@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/scan.mk scripts/checks.mk scripts/flat.mk
 include scripts/handoff.mk
 include scripts/ir.mk
+include eco/eco.mk
 
 .PHONY: help ci signoff partition-tbuf_bank partition-tbuf_resolve signoff-build signoff-run signoff-checks signoff-function signoff-early check-floorplan \
 	check-floorplan-fault flow-fault
@@ -105,9 +106,11 @@ signoff-checks: signoff-build
 	$(MAKE) xsim || status=1; \
 	exit $$status
 
+# Release 1.0 is built first, then the ECO of release 1.1 on its routed top
 signoff:
 	status=0; \
 	$(MAKE) signoff-build || exit 1; \
+	$(MAKE) eco || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status

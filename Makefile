@@ -12,7 +12,7 @@ include tb/xsim.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/scan.mk scripts/checks.mk scripts/flat.mk
-include scripts/handoff.mk
+include scripts/handoff.mk scripts/picture.mk
 include scripts/ir.mk
 include eco/eco.mk
 
@@ -26,6 +26,7 @@ help:
 	@echo "make ci              the checks that CI runs"
 	@echo "make signoff         every level to GDS, sign-off and the project's own checks (hours)"
 	@echo "make handoff         hand-off views of every finished level; make tap-spread: the top's tap spread"
+	@echo "make picture         layout pictures of the top in runs/ (PICTURE_DIR=build/tbuf)"
 	@echo "make ir-partitions   the top's static drop at the partitions' pins; make ir-partitions-fault: its planted faults"
 
 # sign-off of function at every level

@@ -415,20 +415,20 @@ spread report at each corner.
        every occupied layer
    * - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``, ``LEVEL_TT.lib``
      - ``write_timing_model`` in one session for each corner, with that
-       corner's Liberty alone loaded, the extracted SPEF and the functional
-       SDC without its input driver. The top reads the partitions' views of
-       the same corner.
+       corner's Liberty alone loaded, ``LEVEL_rcnom.spef`` and the
+       functional SDC without its input driver. The top reads the
+       partitions' views of the same corner.
    * - ``LEVEL.v``
      - The netlist without fill, tap and decap cells, for simulation and
        timing
    * - ``LEVEL_pg.v``
      - The netlist with every instance, fill, tap and decap included, and
        the supply connections, for LVS and power analysis
-   * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``, ``LEVEL_TT.spef``
+   * - ``LEVEL_rcnom.spef``
      - The flow's SPEF of the final database, or a new extraction with the
        flow's rules if that SPEF is older than the database. The ASAP7
-       extraction rules hold one corner, so the three files are the same
-       extraction.
+       platform's extraction rules hold a single RC corner, taken as
+       nominal, so each level has this one SPEF.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``tbuf.capture.sdc``
      - Copies of the flow's SDC of each mode. They source
        ``/opt/signoff/sdc.tcl`` for the mean clock arrival that the port
@@ -440,11 +440,18 @@ spread report at each corner.
    * - ``LEVEL.pins.txt``
      - The pin order as built, by ``scripts/pin_order.py``
    * - ``tap_spread_SS.txt``, ``_TT``, ``_FF`` (top only)
-     - ``scripts/tap_spread.tcl`` on the final database with the
-       extracted SPEF, one session a corner. It gives the arrival at each
-       partition's ``clk`` pin and at each logic tap, the insertion below
+     - ``scripts/tap_spread.tcl`` on the final database with
+       ``tbuf_rcnom.spef``, one session a corner. It gives the arrival at
+       each partition's ``clk`` pin and at each logic tap, the insertion below
        each tap, their spread, and the ``axi_clk`` pin beside the AXI
        registers.
+
+A level's one SPEF serves all three timing corners (SS, TT and FF), so read
+it with each corner's Liberty view, as the hand-off views, sign-off and flat
+timing do. ASAP7 has no extraction rules for maximum or minimum RC, so the
+slow corner is timed with nominal wires instead of maximum RC and the fast
+corner with nominal wires instead of minimum RC. Wire variation is left to
+the 5% derate on wires.
 
 The kit gives a typical Liberty only for ``fakeregfile_128x64``, and the
 constraints derate its arcs by 10% at every corner. Every timing view that

@@ -10,6 +10,18 @@ HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES_tbuf := func shift capture
 HANDOFF_MODES_tbuf_bank := func shift
 HANDOFF_MODES_tbuf_resolve := func shift
+
+# Folder of each level's final database
+# The top can come from another folder laid out as build/tbuf (an ECO's), the partitions staying as built.
+HANDOFF_TOP_DIR ?= build/tbuf
+HANDOFF_SOURCE_tbuf := $(HANDOFF_TOP_DIR)
+HANDOFF_SOURCE_tbuf_bank := build/tbuf_bank
+HANDOFF_SOURCE_tbuf_resolve := build/tbuf_resolve
+
+# The platform's extraction rules hold a single RC corner, taken as nominal, so each level gets one SPEF
+# that the views of every corner read.
+HANDOFF_RC := rcnom
+
 HANDOFF_JOBS ?= 6
 HANDOFF_SDC_DIR ?= flow/sdc
 HANDOFF_OPENROAD := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1
@@ -19,9 +31,9 @@ HANDOFF_OPENROAD := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -exit -no_ini
 # The views are made by a make of their own that reads no flow rule, so that a flow script newer than a
 # final database never starts the flow again. Each session runs on one thread, HANDOFF_JOBS at a time.
 handoff:
-	@for level in $(HANDOFF_LEVELS); do \
+	@for dir in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE_$(level))); do \
 	  for file in final.odb final.gds; do \
-	    test -f build/$$level/$$file || { echo "handoff: build/$$level/$$file does not exist, the flow must finish first"; exit 1; }; \
+	    test -f $$dir/$$file || { echo "handoff: $$dir/$$file does not exist, the flow must finish first"; exit 1; }; \
 	  done; \
 	done
 	@start=$$(date +%s); \
@@ -29,7 +41,7 @@ handoff:
 	echo "handoff: every view in $(HANDOFF_DIR) in $$(( $$(date +%s) - start )) s"
 
 tap-spread:
-	@test -f build/tbuf/final.odb || { echo "tap-spread: build/tbuf/final.odb does not exist"; exit 1; }
+	@test -f $(HANDOFF_TOP_DIR)/final.odb || { echo "tap-spread: $(HANDOFF_TOP_DIR)/final.odb does not exist"; exit 1; }
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f scripts/handoff.mk -j 3 tap-spread-views || exit 1; \
 	echo "tap-spread: three corners in $$(( $$(date +%s) - start )) s"
@@ -48,41 +60,38 @@ endef
 
 # Views of one level
 # A level's SPEF is the flow's own when it is not older than the final database, and is extracted
-# again with the flow's rules otherwise. The rules hold one corner, so the three corners' SPEFs are
-# one extraction.
+# again with the flow's rules otherwise.
 define handoff_level
 HANDOFF_DIR_$(1) := $(HANDOFF_DIR)/$(1)
+HANDOFF_SPEF_$(1) := $$(HANDOFF_DIR_$(1))/$(1)_$(HANDOFF_RC).spef
 HANDOFF_VIEWS_$(1) := $$(HANDOFF_DIR_$(1))/$(1).gds $$(HANDOFF_DIR_$(1))/$(1).lef $$(HANDOFF_DIR_$(1))/$(1).pins.txt \
-	$$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_DIR_$(1))/$(1)_$$(corner).lib $$(HANDOFF_DIR_$(1))/$(1)_$$(corner).spef) \
+	$$(HANDOFF_SPEF_$(1)) $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_DIR_$(1))/$(1)_$$(corner).lib) \
 	$$(foreach mode,$(HANDOFF_MODES_$(1)),$$(HANDOFF_DIR_$(1))/$(1).$$(mode).sdc)
 handoff-views: $$(HANDOFF_VIEWS_$(1))
 
-$$(HANDOFF_DIR_$(1))/$(1).gds: build/$(1)/final.gds
+$$(HANDOFF_DIR_$(1))/$(1).gds: $(HANDOFF_SOURCE_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(HANDOFF_DIR_$(1))/$(1).lef $$(HANDOFF_DIR_$(1))/$(1).v $$(HANDOFF_DIR_$(1))/$(1)_pg.v &: build/$(1)/final.odb scripts/handoff_views.tcl
+$$(HANDOFF_DIR_$(1))/$(1).lef $$(HANDOFF_DIR_$(1))/$(1).v $$(HANDOFF_DIR_$(1))/$(1)_pg.v &: $(HANDOFF_SOURCE_$(1))/final.odb scripts/handoff_views.tcl
 	$$(call handoff_session,$(1),physical,LEVEL=$(1) THREADS=1 HANDOFF_VIEW=physical HANDOFF_DIR=$$(@D) \
-	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl)
+	  HANDOFF_SOURCE=$(HANDOFF_SOURCE_$(1)) $(HANDOFF_OPENROAD) scripts/handoff_views.tcl)
 
-$$(HANDOFF_DIR_$(1))/$(1).pins.txt: build/$(1)/final.odb scripts/pin_order.py
+$$(HANDOFF_DIR_$(1))/$(1).pins.txt: $(HANDOFF_SOURCE_$(1))/final.odb scripts/pin_order.py
 	@mkdir -p $$(@D)
 	@set -o pipefail; openroad -python -no_splash -exit scripts/pin_order.py --level $(1) --odb $$< --out $$@ 2>&1 | \
 	  grep -v 'ORD-0039' || { rm -f $$@; exit 1; }
 
-$$(HANDOFF_DIR_$(1))/$(1)_SS.spef: build/$(1)/final.odb scripts/handoff_views.tcl
+$$(HANDOFF_SPEF_$(1)): $(HANDOFF_SOURCE_$(1))/final.odb scripts/handoff_views.tcl
 	@mkdir -p $$(@D)/logs
-	@if [ -f build/$(1)/final.spef ] && [ ! build/$(1)/final.spef -ot $$< ]; then \
-	  echo "handoff: $(1) SPEF is the flow's build/$(1)/final.spef"; cp build/$(1)/final.spef $$@; \
+	@if [ -f $(HANDOFF_SOURCE_$(1))/final.spef ] && [ ! $(HANDOFF_SOURCE_$(1))/final.spef -ot $$< ]; then \
+	  echo "handoff: $(1) SPEF is the flow's $(HANDOFF_SOURCE_$(1))/final.spef"; cp $(HANDOFF_SOURCE_$(1))/final.spef $$@; \
 	else \
-	  echo "handoff: build/$(1)/final.spef is missing or older than $$<, so $(1) is extracted again"; \
-	  LEVEL=$(1) THREADS=1 HANDOFF_VIEW=extract HANDOFF_DIR=$$(@D) HANDOFF_SPEF=$$@ \
+	  echo "handoff: $(HANDOFF_SOURCE_$(1))/final.spef is missing or older than $$<, so $(1) is extracted again"; \
+	  LEVEL=$(1) THREADS=1 HANDOFF_VIEW=extract HANDOFF_DIR=$$(@D) HANDOFF_SOURCE=$(HANDOFF_SOURCE_$(1)) HANDOFF_SPEF=$$@ \
 	    $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $$(@D)/logs/extract.log 2>&1 || \
 	    { rm -f $$@; grep -v STA-1212 $$(@D)/logs/extract.log | tail -n 20; echo "handoff: $(1) extraction failed"; exit 1; }; \
 	fi
-
-$$(HANDOFF_DIR_$(1))/$(1)_FF.spef $$(HANDOFF_DIR_$(1))/$(1)_TT.spef: $$(HANDOFF_DIR_$(1))/$(1)_SS.spef
-	cp $$< $$@
 
 $$(HANDOFF_DIR_$(1))/$(1).%.sdc: $(HANDOFF_SDC_DIR)/$(1).%.sdc
 	@mkdir -p $$(@D)
@@ -94,11 +103,11 @@ $$(HANDOFF_DIR_$(1))/logs/$(1).view.sdc: $(HANDOFF_SDC_DIR)/$(1).func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 
-$$(HANDOFF_DIR_$(1))/$(1)_%.lib: build/$(1)/final.odb $$(HANDOFF_DIR_$(1))/$(1)_%.spef $$(HANDOFF_DIR_$(1))/logs/$(1).view.sdc \
+$$(HANDOFF_DIR_$(1))/$(1)_%.lib: $(HANDOFF_SOURCE_$(1))/final.odb $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_DIR_$(1))/logs/$(1).view.sdc \
 		scripts/handoff_views.tcl $$(if $$(filter tbuf,$(1)),build/tbuf_bank/tbuf_bank_%.lib build/tbuf_resolve/tbuf_resolve_%.lib)
 	$$(call handoff_session,$(1),$$*,LEVEL=$(1) THREADS=1 HANDOFF_VIEW=$$* HANDOFF_DIR=$$(@D) \
-	  HANDOFF_SDC=$$(HANDOFF_DIR_$(1))/logs/$(1).view.sdc HANDOFF_SPEF=$$(HANDOFF_DIR_$(1))/$(1)_$$*.spef \
-	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl)
+	  HANDOFF_SOURCE=$(HANDOFF_SOURCE_$(1)) HANDOFF_SDC=$$(HANDOFF_DIR_$(1))/logs/$(1).view.sdc \
+	  HANDOFF_SPEF=$$(HANDOFF_SPEF_$(1)) $(HANDOFF_OPENROAD) scripts/handoff_views.tcl)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
@@ -111,10 +120,11 @@ $(HANDOFF_DIR)/%/partition_insertion.txt: build/%/final.odb build/%/final.spef s
 	  $(HANDOFF_OPENROAD) scripts/partition_insertion.tcl)
 	grep '^partition_insertion:' $(@D)/logs/partition_insertion.log > $@
 
-$(HANDOFF_DIR)/tbuf/tap_spread_%.txt: build/tbuf/final.odb $(HANDOFF_DIR)/tbuf/tbuf_%.spef $(HANDOFF_SDC_DIR)/tbuf.func.sdc \
+$(HANDOFF_DIR)/tbuf/tap_spread_%.txt: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_DIR)/tbuf/tbuf_$(HANDOFF_RC).spef $(HANDOFF_SDC_DIR)/tbuf.func.sdc \
 		$(HANDOFF_DIR)/tbuf_bank/partition_insertion.txt $(HANDOFF_DIR)/tbuf_resolve/partition_insertion.txt \
 		scripts/tap_spread.tcl scripts/tap_spread_run.tcl
 	$(call handoff_session,tbuf,tap_spread_$*,LEVEL=tbuf THREADS=1 CORNER=$* SDC_FILE=$(HANDOFF_SDC_DIR)/tbuf.func.sdc \
-	  TAP_SPREAD_SPEF=$(HANDOFF_DIR)/tbuf/tbuf_$*.spef TAP_SPREAD_DIR=$(HANDOFF_DIR) TAP_SPREAD_FILE=$@ \
+	  TAP_SPREAD_ODB=$(HANDOFF_TOP_DIR)/final.odb TAP_SPREAD_SPEF=$(HANDOFF_DIR)/tbuf/tbuf_$(HANDOFF_RC).spef \
+	  TAP_SPREAD_DIR=$(HANDOFF_DIR) TAP_SPREAD_FILE=$@ \
 	  $(HANDOFF_OPENROAD) scripts/tap_spread_run.tcl)
 	@cat $@

@@ -4,9 +4,10 @@ source flow/common.tcl
 source flow/$level/config.tcl
 set view $::env(HANDOFF_VIEW)
 set out_dir $::env(HANDOFF_DIR)
+set source_dir [expr {[info exists ::env(HANDOFF_SOURCE)] ? $::env(HANDOFF_SOURCE) : $build_dir}]
 set_thread_count $thread_count
-read_db $build_dir/final.odb
-puts "handoff: $level $view from $build_dir/final.odb"
+read_db $source_dir/final.odb
+puts "handoff: $level $view from $source_dir/final.odb"
 
 # Abstract and netlists
 # The partitions' abstracts are written as flow/abstract.tcl writes them. The same call gives the

@@ -3,8 +3,9 @@
 source flow/common.tcl
 source flow/$level/config.tcl
 set corner $::env(CORNER)
+set top_odb [expr {[info exists ::env(TAP_SPREAD_ODB)] ? $::env(TAP_SPREAD_ODB) : "$build_dir/final.odb"}]
 set_thread_count $thread_count
-read_db $build_dir/final.odb
+read_db $top_odb
 
 # Load one corner alone, with the extracted parasitics ahead of the constraints
 foreach lib [concat [corner_libs $corner] $macro_libs [block_libs $corner]] {
@@ -23,6 +24,6 @@ foreach {name block} {bank_insertion_ps tbuf_bank resolve_insertion_ps tbuf_reso
     }
 }
 
-set tap_spread_label "$corner ($build_dir/final.odb, $::env(TAP_SPREAD_SPEF), $::env(SDC_FILE))"
+set tap_spread_label "$corner ($top_odb, $::env(TAP_SPREAD_SPEF), $::env(SDC_FILE))"
 set tap_spread_file $::env(TAP_SPREAD_FILE)
 source scripts/tap_spread.tcl

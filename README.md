@@ -8,7 +8,20 @@ path. An AXI4-Lite port holds the clear color, the depth tolerance and the
 status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 (two lanes of five 128 x 64 SRAMs each) and one `tbuf_resolve`.
 
-![tbuf routed, four banks around the resolve column and the logic strip along the south edge](runs/tbuf_final_small.png)
+[![tbuf as routed in run r23, four banks around the resolve column, the channel between the bank rows and the logic strip along the south edge](runs/tbuf_final_small.png)](runs/tbuf_final.png)
+
+*The top as routed in run r23 (323.3 x 165.8 um), drawn by `make picture` with
+the M8 and M9 supply mesh hidden and the metals below it dimmed. The four
+`tbuf_bank` partitions (`u_bank0` to `u_bank3`, white frames) each hold a row
+of ten slot SRAMs (orange), and `u_resolve` is the column between them. The
+top's own logic (blue) fills the channel between the bank rows and the strip
+along the south edge. The clock H-tree (yellow) starts at the `clk` pin in
+the middle of the south edge. Its trunk runs along the strip to the taps of
+resolve and the logic, and from the bar one wire rises to the channel and
+runs west and east along it to the taps of the bank pairs. The tree's wires
+on M6 and M7 are drawn wide, and its lower wires, delay pads and leaf
+buffers' nets thin. Below the south edge are the fragment pins (green),
+`clk` and the pixel pins (magenta).*
 
 ## Status
 
@@ -84,10 +97,24 @@ test, named in its commit. CI runs coverage from the freeze on.
 ## Tools
 
 The project needs the installed tools of an ASAP7 flow machine: Yosys (with
-read_slang), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3,
-rumur (for `make model`) and the `signoff` command, which is the project's
-sign-off. Only `SIGNOFF PASS` from
-`signoff run` counts as signed off.
+read_slang), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python
+3.11 or newer, rumur (for `make model`) and the `signoff` command, which is the
+project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed
+off.
+
+The Python scripts use the standard library (tomllib is why 3.11 is needed)
+and the packages below. No other package is imported by the build or the
+checks.
+
+| package | imported by | comes from |
+|---|---|---|
+| numpy | scripts/ir_partitions.py (`make ir-partitions`, part of `make signoff`) | PyPI. The flow machine's `python3` has it, and `make ir-partitions` installs it with pip when it or scipy is missing |
+| scipy | scripts/ir_partitions.py | PyPI, installed with pip by `make ir-partitions` (its step `ir-solver`) when missing, because the flow machine's `python3` does not have it |
+| odb | scripts/pin_order.py (`make handoff`, `make check-final`) | OpenROAD, run as `openroad -python`; it is not a PyPI package |
+| pya | scripts/layout_picture.py (`make picture`) and the platform's def2stream.py, which flow/gds.sh runs to write the GDS | KLayout, run as `klayout -zz` |
+
+flow/gds.sh also runs the platform's generate_klayout_tech.py with
+`$PYTHON_EXE` (or `python3`), which needs the standard library alone.
 
 ## Use
 
@@ -105,7 +132,8 @@ sign-off. Only `SIGNOFF PASS` from
 | `make check-final LEVEL=tbuf` | SLVT share, hold-buffer area, utilization, channels and pin order of a final database |
 | `make flat-timing` | every level's final netlist and SPEF in one timing session, func, shift and capture, SS and FF |
 | `make ir-partitions` | the top's static drop with each partition's current spread over its via landings |
-| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF and SDCs of every finished level, in build/handoff |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlists, one SPEF at nominal RC and SDCs of every finished level, in build/handoff (`HANDOFF_TOP_DIR=build/tbuf_eco` takes the top from another folder) |
+| `make picture` | the top's layout pictures, runs/tbuf_final.png and runs/tbuf_final_small.png (`PICTURE_DIR=build/tbuf_eco` draws another top, into runs/tbuf_eco_final.png) |
 | `make tap-spread` | the top's tap arrivals, spread and AXI clock at SS, TT and FF |
 | `make sim-reads` | the SRAM read count of the workload against the reference model |
 | `make signoff` | every level to GDS, `signoff run` of each, and the checks above (hours, outside CI) |

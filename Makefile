@@ -30,11 +30,12 @@ help:
 	@echo "make ir-partitions   the top's static drop at the partitions' pins; make ir-partitions-fault: its planted faults"
 
 # sign-off of function at every level
-signoff-function:
+signoff-function: eco-sources
 	for level in tbuf_bank tbuf_resolve; do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) || exit 1; \
 	done
 	signoff run signoff/tbuf.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	signoff run signoff/tbuf_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # constraints and taps on the placed or synthesized database
 signoff-early: build/tbuf_bank/4_place.odb build/tbuf_resolve/4_place.odb build/tbuf/1_synth.v
@@ -47,6 +48,8 @@ check-floorplan: build/tbuf_bank/4_place.odb build/tbuf_resolve/4_place.odb
 	python3 scripts/check_floorplan.py --level tbuf_resolve --odb build/tbuf_resolve/4_place.odb
 
 ci: signoff-function
+	$(MAKE) eco-sim
+	$(MAKE) eco-sim-fault
 	$(MAKE) xsim
 	$(MAKE) xsim-fault
 	$(MAKE) sim-reads-fault
@@ -93,7 +96,9 @@ signoff-run: signoff-build
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --record > build/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff_$$level.log; \
-	done; exit $$status
+	done; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 # The project's own checks on the finished levels
 signoff-checks: signoff-build
@@ -105,6 +110,8 @@ signoff-checks: signoff-build
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) ir-partitions || status=1; \
 	$(MAKE) xsim || status=1; \
+	$(MAKE) xsim-gates || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Release 1.0 is built first, then the ECO of release 1.1 on its routed top

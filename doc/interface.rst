@@ -447,7 +447,8 @@ every byte address within a register selects that register.
      - STATUS
      - read-only
      - 0x0000_0008 (core reset)
-     - Bits [2:0] sequencer state, bit 3 busy, bits [31:4] read 0
+     - Bits [2:0] sequencer state, bit 3 busy, bit 4 PX_PENDING
+       (from release 1.1), bits [31:5] read 0
    * - 0x0C
      - TILE_COUNT
      - read-only
@@ -486,6 +487,17 @@ DRAIN. It is low only when the block is in ACCEPT and holds no beat of an
 unfinished tile. Note that the beats of a resolved tile can still be in the
 egress queue while busy is low.
 
+PX_PENDING (STATUS bit 4) is high while any beat of a resolved tile has not
+yet been transferred on the pixel link, wherever the beat is: still to be
+read from the banks, in the resolve pipeline, in the egress queue or in the
+output register. A tile's 256 beats count from the edge at which the
+sequencer enters RESOLVE. The bit falls at the ``clk`` edge at which the last
+such beat, beat 255 of the last resolved tile, is transferred (``px_valid``
+and ``px_ready`` both high), and a core reset clears it. STATUS reads busy
+and PX_PENDING both low only when the block holds no fragment and no pixel,
+so a driver that must gate the shader core's clock or change the test mode
+waits for both. Release 1.0 reads bit 4 as 0.
+
 Register timing
 ---------------
 
@@ -511,8 +523,10 @@ dispatched, and none on a resolve in progress.
 
 STATUS and TILE_COUNT are sampled at the edge at which the read is accepted.
 TILE_COUNT counts a tile at the second ``clk`` edge after the handshake of its
-beat 255. A change of either at the edge of the read may or may not be
-included, so your testbench must accept both values there.
+beat 255, and PX_PENDING falls at the edge of that handshake, so a read
+accepted at a later edge returns PX_PENDING low. A change of either register
+at the edge of the read may or may not be included, so your testbench must
+accept both values there.
 
 
 AXI4-Lite behaviour

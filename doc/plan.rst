@@ -1218,3 +1218,92 @@ resolve has 800 line inputs.
 
 Throughput does not change with SLOTS. At every level SLVT is at most 28% of
 the cells and hold buffers are under 10% of the cell area.
+
+
+Release 1.1: PX_PENDING
+=======================
+
+Release 1.1 adds STATUS bit 4, PX_PENDING, which is high while a beat of a
+resolved tile has not yet been transferred on the pixel link (Tomtit-TBUF
+interface, section Registers). It is made as a functional ECO on the routed
+top of release 1.0. The partitions, the 1.0 RTL and the flow scripts do not
+change, so ``make signoff`` still builds release 1.0 exactly and then the
+ECO on its final top database.
+
+Logic
+-----
+
+The sequencer's credit counter already tracks every beat between its read
+and its handshake. A read takes a credit at the edge at which it loads the
+``rsv`` register, and the egress returns the credit one edge after the
+beat's handshake, through its ``credit_return`` register. The count of
+credits plus a credit on its way back is therefore ten less the number of
+beats that have been read and not yet transferred, wherever they are. The
+bit is
+
+    PX_PENDING = (state == RESOLVE) | ~((credits == 10) | ((credits == 9) & credit_return))
+
+The RESOLVE term covers the beats of a tile that are still to be read, from
+the edge that enters RESOLVE. When the handshake of the last beat happens
+at edge h, ``credit_return`` is high and the count is nine from h on, so the
+bit falls at h. Both terms come from existing registers in the ``clk``
+domain, like busy and the state, and reach the AXI read data register on the
+same kind of path, timed against ``clk_axi``. No register is added, so the
+scan chains do not change.
+
+The only register whose next state changes is bit 4 of the AXI read data
+register (``s_axi_rdata[4]_reg``), which loads STATUS on a read.
+
+The ECO
+-------
+
+The ECO (``make eco``) starts from build/tbuf/final.odb and writes
+build/tbuf_eco:
+
+#. The patched sources (eco/rtl.patch, and eco/bench.patch for the bench
+   and the reference model) are applied to a copy of the 1.0 sources, and the
+   patched top is synthesized with the 1.0 script and settings.
+#. eco/cone_patch.py takes the fan-in cone of each changed register from the
+   new synthesis, down to registers, ports and partition pins, whose names
+   match. A gate of the cone whose structure over those leaves equals a gate
+   of the 1.0 synthesis that still stands in the routed netlist is not
+   copied, and the cone reads that gate's net instead.
+#. eco/eco_patch.tcl applies the edits at the fast corner, removes the cells
+   that the change leaves without loads, places each new cell at the middle
+   of its pins on the nearest free row and legalizes the new cells alone,
+   with every start cell locked and the fill cleared only beside the new
+   cells. Each changed endpoint that misses hold by the estimate, with 10 ps
+   over the flow's 5 ps margin, gets HB4 delay cells in front of its pin.
+   The changed nets are routed globally with the incremental router.
+#. The flow's own ECO routing session (flow/eco_route.tcl) routes in detail
+   and extracts, and eco/eco_check.tcl times each changed endpoint and the
+   slew of each changed net once extracted, at SS and at FF in a session
+   each. The stage fails if any of them misses.
+#. The layout is streamed with the partitions' and the cells' GDS.
+
+Size of the patch
+-----------------
+
+The estimate was made from the cone of the new synthesis on the 1.0
+databases, before the first routed ECO run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Estimate
+     - Goal in the ECO's sign-off
+   * - Cells added
+     - 12, and up to 2 delay cells
+     - at most 20
+   * - Cells removed
+     - 3 (the old bit 4 select of the read data)
+     - at most 10
+   * - Nets rerouted
+     - about 35 (12 new, and those that gain or lose a pin)
+     - at most 60
+
+The new cone reuses nine signals of the routed netlist (the address decode
+and the read enable); the other gates of the address decode come out of the
+new synthesis in another structure and are copied.

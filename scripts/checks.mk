@@ -5,9 +5,15 @@ FINAL_ODB ?= build/$(LEVEL)/final.odb
 .PHONY: check-final check-final-fault check-final-pins-fault
 
 # targets of a finished level that sign-off does not measure, with its pin order as built
-check-final: $(FINAL_ODB) build/handoff/$(LEVEL)/$(LEVEL).pins.txt
-	python3 scripts/check_final.py --level $(LEVEL) --odb $(FINAL_ODB) --pin-order build/handoff/$(LEVEL)/$(LEVEL).pins.txt \
-	  --threads $(THREADS)
+# The pin order is read from the checked database itself, beside it.
+FINAL_PINS ?= $(dir $(FINAL_ODB))$(LEVEL).pins.txt
+
+check-final: $(FINAL_ODB) $(FINAL_PINS)
+	python3 scripts/check_final.py --level $(LEVEL) --odb $(FINAL_ODB) --pin-order $(FINAL_PINS) --threads $(THREADS)
+
+$(FINAL_PINS): $(FINAL_ODB) scripts/pin_order.py
+	@set -o pipefail; openroad -python -no_splash -exit scripts/pin_order.py --level $(LEVEL) --odb $< --out $@ 2>&1 | \
+	  grep -v 'ORD-0039' || { rm -f $@; exit 1; }
 
 # the final check must fail on a bank that was placed with too much hold repair
 check-final-fault: build/tbuf_bank/3_pdn.odb

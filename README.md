@@ -128,6 +128,7 @@ flow/gds.sh also runs the platform's generate_klayout_tech.py with
 | `make partition-tbuf_bank` | a partition to GDS with its LEF and timing views (`make signoff` builds both partitions side by side) |
 | `make abstract LEVEL=tbuf_bank` | a routed partition's LEF and its SS, FF and TT timing views for the top |
 | `make xsim` | the four-state reset simulation in Icarus |
+| `make xsim-gates` | the same simulation on the routed netlists of the top and its partitions, with the kit's cell models (`make xsim-gates-fault`: its planted fault) |
 | `make scan-sim LEVEL=tbuf` | flushes a pattern through every scan chain of a level's final netlist |
 | `make check-final LEVEL=tbuf` | SLVT share, hold-buffer area, utilization, channels and pin order of a final database |
 | `make flat-timing` | every level's final netlist and SPEF in one timing session, func, shift and capture, SS and FF |

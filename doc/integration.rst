@@ -390,6 +390,72 @@ tree, so the AXI registers are clocked ahead of the core registers. Capture
 is therefore timed with its own SDC, ``tbuf.capture.sdc``.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds STATUS bit 4, PX_PENDING, which tells the driver whether
+any beat of a resolved tile still waits to be transferred on the pixel
+link (Tomtit-TBUF interface, section Registers). The block holds no fragment
+and no pixel only when STATUS reads busy and PX_PENDING both low, so wait
+for both before you gate the shader core's clock or change the test mode.
+Release 1.0 reads the bit as 0.
+
+The change is a functional ECO on the routed top of release 1.0, and the
+partitions are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Ports, pins, pin order, outline
+     - as built
+     - unchanged (sign-off's frozen check)
+   * - STATUS bit 4
+     - reads 0
+     - PX_PENDING
+   * - Clock tree and placement of the 1.0 cells
+     - as built
+     - unchanged, but for the 3 cells of the old read data select
+   * - Cells added
+     - -
+     - 15 (12 of the new cone and 3 repeaters on its longest net), and
+       3 removed
+   * - Nets rerouted
+     - -
+     - 97 (38 that the ECO changed and 59 neighbours that the router
+       moved)
+   * - Setup slack at SS, sign-off
+     - +11.15 ps
+     - +10.54 ps
+   * - Hold slack, sign-off
+     - +4.27 ps
+     - +3.6 ps
+   * - Flat timing, func SS setup and FF hold
+     - +11.2 ps and +2.4 ps
+     - +10.5 ps and +2.4 ps
+   * - Cell area of the top
+     - 2,637.8 um2
+     - 2,639.3 um2
+
+The new path runs from the sequencer's credit counter and the egress's
+credit return register, both clocked by ``clk``, to the AXI read data
+register, clocked by ``clk_axi``, as the busy bit's path does. Its setup
+slack is +284.2 ps at SS and its hold slack +64.3 ps at FF (the ECO's own
+check in run r24). The worst paths of the top are those of release 1.0,
+moved by the rerouted neighbours: setup at SS from
+``u_ingress.entry0_data_q[361]_reg`` to ``lane_color[125]_reg``, and hold
+at FF, in the shift and capture modes, from ``clear_color[2]_reg`` to
+``tile_count[6]_reg``. The figures of the table are sign-off's and flat
+timing's in run r24, with release 1.0's from run r23.
+
+``make handoff`` writes the views of release 1.1: the top's from the ECO's
+database (build/tbuf_eco) and the partitions' as in release 1.0. With
+``HANDOFF_TOP_DIR=build/tbuf`` it writes those of release 1.0.
+
+
 Hand-off views
 ==============
 
@@ -470,15 +536,16 @@ arcs related to itself. Time the AXI interface with the netlist, the SPEF and
 Open items
 ==========
 
-The figures of this note come from release 1.0, run r23, a ``make
-signoff`` from an empty build folder at commit 754e2d1 (checkout moved on
-to d9d35db, a change of signoff/pending alone, during sign-off), followed
-by ``make tap-spread`` and ``make handoff``; runs/r23_closure_make.rst
-records it. Both partitions are signed off (SIGNOFF PASS, and PASS under
-``signoff run --release``). The top is not signed off: it gives SIGNOFF
-OPEN, and fails ``signoff run --release``, on two rows that signoff/pending
-holds as limitations of the sign-off tool. Every project check passes,
-flat timing included. Open at r23:
+Release 1.1 is run r24, a ``make signoff`` from an empty build folder
+that rebuilt release 1.0 equal to run r23 and then made the ECO (its checkout moved on from commit 3401b76 to
+f346658 before the ECO stage began), followed by ``make tap-spread`` and
+``make handoff``; runs/r24_release_make.rst records it. The figures of
+this note that name run r23 are release 1.0's, which r24 repeats, and the
+section Release 1.1 gives what the ECO changed. Both partitions
+are signed off (SIGNOFF PASS). Neither top is signed off: the 1.0 top and
+the ECO give SIGNOFF OPEN on the same two rows that signoff/pending holds
+as limitations of the sign-off tool. Every project check passes on both
+tops, flat timing included. Open at r24:
 
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the

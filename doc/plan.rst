@@ -1272,8 +1272,11 @@ build/tbuf_eco:
    that the change leaves without loads, places each new cell at the middle
    of its pins on the nearest free row and legalizes the new cells alone,
    with every start cell locked and the fill cleared only beside the new
-   cells. Each changed endpoint that misses hold by the estimate, with 10 ps
-   over the flow's 5 ps margin, gets HB4 delay cells in front of its pin.
+   cells. Slew and capacitance are repaired on the new nets alone, on the
+   placement estimate with 30% margin, with every other net marked
+   dont_touch for the repair. Each changed endpoint that misses hold by the
+   estimate, with 10 ps over the flow's 5 ps margin, gets HB4 delay cells
+   in front of its pin.
    The changed nets are routed globally with the incremental router.
 #. The flow's own ECO routing session (flow/eco_route.tcl) routes in detail
    and extracts, and eco/eco_check.tcl times each changed endpoint and the
@@ -1284,26 +1287,32 @@ build/tbuf_eco:
 Size of the patch
 -----------------
 
-The estimate was made from the cone of the new synthesis on the 1.0
-databases, before the first routed ECO run:
+The cone of the new synthesis, read on the 1.0 databases before any routed
+ECO run, gave 12 cells to add and 3 to remove, and about 35 changed nets.
+The first routed trial (on the databases of release 1.0, run r23) added
+two things to the estimate. The new cone's longest net, 220 um from the
+credit compare in the east of the channel to the STATUS select in the west,
+needs repeaters, and the detailed router moves neighbours of the changed
+nets: that trial rerouted 102 nets. The goals of the ECO's sign-off are set
+from this estimate:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 34 30 36
 
    * - Figure
      - Estimate
      - Goal in the ECO's sign-off
    * - Cells added
-     - 12, and up to 2 delay cells
+     - 12, with up to 4 repeaters and 2 delay cells
      - at most 20
    * - Cells removed
      - 3 (the old bit 4 select of the read data)
      - at most 10
    * - Nets rerouted
-     - about 35 (12 new, and those that gain or lose a pin)
-     - at most 60
+     - about 40 changed, and about as many again moved by the router
+     - at most 150
 
-The new cone reuses nine signals of the routed netlist (the address decode
-and the read enable); the other gates of the address decode come out of the
-new synthesis in another structure and are copied.
+The new cone reuses nine signals of the routed netlist (the read enable and
+part of the address decode); the other gates of the address decode come out
+of the new synthesis in another structure and are copied.

@@ -580,3 +580,29 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - as r23
      - as r23
+   * - r24
+     - tbuf_bank, tbuf_resolve, tbuf
+     - make signoff from an empty folder at 3401b76 (checkout moved on to
+       0bac994 and f346658, the ECO stage and its pending rows, while the
+       1.0 levels were built); release 1.0 rebuilt equal to r23 byte for
+       byte; sign-off: bank PASS (29 passed), resolve PASS (27 passed), top OPEN (27 passed;
+       open only the tool rows ir and mutants)
+     - as r23
+     - 0
+     - as r23
+     - 0
+     - as r23
+     - as r23
+   * - r24
+     - tbuf_eco
+     - same make: release 1.1, the PX_PENDING ECO on r24's 1.0 top (15
+       cells added, 3 removed, 97 nets rerouted); sign-off OPEN (28 passed; open only the tool rows
+       ir and mutants);
+       frozen, equivalence and goals pass; flat timing PASS, skew 94.1 /
+       59.9 ps, insertion 562.2 ps, taps 7.4 / 16.2 ps
+     - +10.5
+     - 0
+     - +3.6
+     - 0
+     - drc clean, 0 router violations
+     - 2,639 um2 cells

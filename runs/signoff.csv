@@ -30,6 +30,22 @@ tbuf_bank,setup_slack_ns,0.01321
 tbuf_bank,synth_cells,14315
 tbuf_bank,timed_endpoints,12964
 tbuf_bank,wire_length_um,142191
+tbuf_eco,bench_fragments_per_cycle,8
+tbuf_eco,bench_holdoff_cycles,260
+tbuf_eco,bench_resolve_cycles,256
+tbuf_eco,cell_area_um2,2639.34
+tbuf_eco,core_area_um2,53069.3
+tbuf_eco,die_area_um2,53596.3
+tbuf_eco,excepted_endpoints,36
+tbuf_eco,exceptions,12
+tbuf_eco,hold_slack_ns,0.0036
+tbuf_eco,max_delays_ns,11.111
+tbuf_eco,period_ns,1.111
+tbuf_eco,power_mw,344.063
+tbuf_eco,setup_slack_ns,0.010544
+tbuf_eco,synth_cells,10281
+tbuf_eco,timed_endpoints,25158
+tbuf_eco,wire_length_um,257111
 tbuf_resolve,bench_fragments_per_cycle,8
 tbuf_resolve,bench_holdoff_cycles,260
 tbuf_resolve,bench_resolve_cycles,256

@@ -194,7 +194,23 @@ label("channel", die.left + 20, channel.center().y, 3.5)
 tree_ends = [point.x for net, layer, points in wires if net == "htree_arms" and layer == "M6" for point in points]
 if tree_ends:
     label("clock H-tree", (die.center().x + max(tree_ends)) / 2, north_row + 4.5, 4.0)
-print(f"layout_picture: {len(boxes)} partitions, {len(srams)} SRAMs, {len(wires)} clock tree wires, "
+# Mark the cells that an ECO added, from its patch summary, each as a box of 3 um
+added = []
+patch_file = globals().get("patch_file", "")
+if patch_file:
+    with open(patch_file) as text:
+        for line in text:
+            words = line.split()
+            if words and words[0] == "added":
+                added.append(pya.DPoint(float(words[3]), float(words[4])))
+    if not added:
+        raise SystemExit(f"layout_picture: {patch_file} names no added cell")
+    eco_layer = overlay_layer(1012, "ECO cells", 0xff3030, 0, 2)
+    for place in added:
+        top.shapes(eco_layer).insert(pya.DBox(place.x - 1.5, place.y - 1.5, place.x + 1.5, place.y + 1.5))
+    label(f"{len(added)} ECO cells", (min(p.x for p in added) + max(p.x for p in added)) / 2,
+          min(p.y for p in added) - 5.0, 3.5)
+print(f"layout_picture: {len(boxes)} partitions, {len(srams)} SRAMs, {len(added)} ECO cells, {len(wires)} clock tree wires, "
       + ", ".join(f"{len(places)} {links[link][0]}" for link, places in pins.items()))
 
 # Write each size

@@ -1,4 +1,5 @@
 # Layout pictures of a finished top
+# An ECO's folder holds eco_patch.txt, and the cells that it names as added are marked.
 
 PICTURE_DIR ?= build/tbuf
 PICTURE_NAME ?= $(notdir $(PICTURE_DIR))
@@ -14,4 +15,5 @@ picture:
 	  test -f $(PICTURE_DIR)/$$file || { echo "picture: $(PICTURE_DIR)/$$file does not exist"; exit 1; }; \
 	done
 	klayout -zz -r scripts/layout_picture.py -rd level_dir=$(PICTURE_DIR) \
-	  -rd out_files="$(PICTURE_FILES)" -rd widths="$(PICTURE_WIDTHS)"
+	  -rd out_files="$(PICTURE_FILES)" -rd widths="$(PICTURE_WIDTHS)" \
+	  $(if $(wildcard $(PICTURE_DIR)/eco_patch.txt),-rd patch_file=$(PICTURE_DIR)/eco_patch.txt)

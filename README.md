@@ -106,7 +106,8 @@ works round, and neither top is signed off until the command can judge it.
 
 RTL freeze: the routed runs of this pass called for no RTL change, so the
 RTL is frozen as it stands at commit d144c56, the last commit that changed
-it. A later RTL change needs a reason from a report, a review or a failing
+it. Release 1.1 changes the RTL only through eco/rtl.patch, for the STATUS
+bit that the chip's driver asks for, and rtl/ stays as released in 1.0. A later RTL change needs a reason from a report, a review or a failing
 test, named in its commit. CI runs coverage from the freeze on.
 
 ## Tools

@@ -151,6 +151,11 @@ the change, with the same five survivors (25 of 30, 19 of 20 in control),
 and its drop is the 1.0 top's (5.05% VDD / 4.67% VSS): the two tool rows of
 signoff/pending. Coverage on the patched sources passes.
 
+After the run, ``signoff run --release`` of the ECO (an output folder of
+its own, 6 threads) failed it on the two tool rows alone, ir and mutants,
+with 29 checks passed; release 1.1 is made with those two rows open, as
+release 1.0 was.
+
 The project's checks
 ====================
 

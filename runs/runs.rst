@@ -606,3 +606,13 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,639 um2 cells
+   * - r24 release bars
+     - tbuf_eco
+     - signoff run --release on r24's ECO: FAIL on its two tool rows (ir,
+       mutants; 29 passed); release 1.1 made with those two rows open
+     - as r24
+     - as r24
+     - as r24
+     - 0
+     - as r24
+     - as r24

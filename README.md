@@ -55,8 +55,11 @@ patched RTL's synthesis.
   (`tbuf_eco`, the ECO). Each gives SIGNOFF OPEN: every check passes but
   the two rows that signoff/pending holds as limitations of the `signoff`
   command, the static drop (5.05% VDD / 4.67% VSS against 2.5%) and the
-  mutant bar (25 of 30 caught against 26). Each row has a stand-in check of
-  the project's own, which passes on both tops (see Open items).
+  mutant bar (25 of 30 caught against 26). `signoff run --release`, which
+  leaves nothing open, fails the ECO on those two rows alone (SIGNOFF FAIL,
+  29 checks passed), as it failed the 1.0 top in r23. Each row has a
+  stand-in check of the project's own, which passes on both tops (see Open
+  items).
 - The project's own checks all pass on both tops: flat timing of the three
   levels in func, shift and capture at SS and FF (every partition budget
   kept), check_final, the scan shift simulation of all twelve chains,
@@ -311,7 +314,7 @@ signoff/pending with its figure. Beyond those rows:
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial, 452 s at commit d9d35db beside the top's release bars, 406 s at commit e98aad6, 715 s at commit f346658 at a lower priority beside run r24) runs sign-off's lock, design
+CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial, 452 s at commit d9d35db beside the top's release bars, 406 s at commit e98aad6, 715 s at commit f346658 at a lower priority beside run r24, 547 s at commit 6ad4db3 beside the ECO's release bars) runs sign-off's lock, design
 and bench checks at every level, mutants and coverage at the top of release
 1.0 and on the ECO's patched sources, the release 1.1 bench and its two
 planted faults of the new bit, the

@@ -18,6 +18,8 @@ DEPTH_TOL = 0x04
 STATUS = 0x08
 TILE_COUNT = 0x0C
 
+PX_PENDING = 0x10
+
 OKAY = 0
 SLVERR = 2
 DECERR = 3
@@ -189,6 +191,7 @@ class TileBuffer:
         self.tile_count = 0
         self.open_beats = []
         self.tile_registers = None
+        self.px_pending = 0
 
     # register port
     def axi_reset(self):
@@ -219,7 +222,7 @@ class TileBuffer:
         if offset == DEPTH_TOL:
             return self.depth_tol, OKAY
         if offset == STATUS:
-            return status, OKAY
+            return status | (PX_PENDING if self.px_pending else 0), OKAY
         if offset == TILE_COUNT:
             return self.tile_count, OKAY
         return 0, DECERR
@@ -229,6 +232,17 @@ class TileBuffer:
         self.tile_count = 0
         self.open_beats = []
         self.tile_registers = None
+        self.px_pending = 0
+
+    # pixel link
+    def resolve_started(self):
+        self.px_pending += BEATS_PER_TILE
+
+    def px_transfer(self, beats=1):
+        """Count px beats transferred, which clears PX_PENDING with the last pending beat."""
+        if beats > self.px_pending:
+            raise ValueError(f"{beats} px beats transferred with {self.px_pending} pending")
+        self.px_pending -= beats
 
     def accept(self, beat):
         """Take one link beat and return the tile's px beats on its last beat."""
@@ -242,6 +256,7 @@ class TileBuffer:
         self.open_beats = []
         self.tile_registers = None
         self.tile_count = (self.tile_count + 1) & 0xFFFFFFFF
+        self.resolve_started()
         return result
 
 
@@ -372,6 +387,16 @@ def selftest():
     tile = model.accept(Beat([None] * 8, eot=True))
     check("tile sampling", (first, tile[0][0] >> 32 & 0xFFFFFFFF), (None, 0x01020304))
     check("tile count", model.read(0x0C), (1, OKAY))
+
+    # PX_PENDING from the resolve to the transfer of beat 255, and cleared by a core reset
+    check("resolving", model.read(STATUS, 0x3), (0x13, OKAY))
+    model.px_transfer(255)
+    check("beat 255 waits", model.read(STATUS, 0x1), (0x11, OKAY))
+    model.px_transfer()
+    check("beat 255 sent", model.read(STATUS, 0x1), (0x01, OKAY))
+    model.resolve_started()
+    model.core_reset()
+    check("pending after core reset", model.read(STATUS, 0x8), (0x08, OKAY))
 
     print(f"{failures} failures" if failures else "selftest passed")
     return failures == 0

@@ -115,6 +115,7 @@ module tbuf (
     // Sequencer
     logic [2:0] state;
     logic busy;
+    logic px_pending;
     logic credit_return;
     logic rsv_valid;
     logic rsv_lane;
@@ -138,6 +139,7 @@ module tbuf (
         .accepting       (accepting),
         .state           (state),
         .busy            (busy),
+        .px_pending      (px_pending),
         .rsv_valid       (rsv_valid),
         .rsv_lane        (rsv_lane),
         .rsv_init        (rsv_init),
@@ -173,6 +175,7 @@ module tbuf (
         .s_axi_rresp   (s_axi_rresp),
         .state         (state),
         .busy          (busy),
+        .px_pending    (px_pending),
         .tile_count    (tile_count),
         .clear_color   (clear_color),
         .depth_tol     (depth_tol)

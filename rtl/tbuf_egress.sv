@@ -30,8 +30,10 @@ module tbuf_egress (
     logic [3:0] read_index;
 
     // Block the port during reset
+    // The handshake inside takes the synchronized reset rather than the port
+    // block, which the reset pin forces at once.
     assign px_valid = out_valid_q & ~port_block;
-    assign px_fire = px_valid & px_ready;
+    assign px_fire = out_valid_q & px_ready & ~rst;
 
     // Steer beats past or into the queue
     assign out_free = ~out_valid_q | px_fire;

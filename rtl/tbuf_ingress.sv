@@ -31,9 +31,11 @@ module tbuf_ingress (
 
     // Link handshake
     // The second entry is free exactly when its valid bit is low, so the
-    // ready is that register inverted and is held low outside ACCEPT.
+    // ready is that register inverted and is held low outside ACCEPT. The
+    // push takes the synchronized reset rather than the port block, which
+    // the reset pin forces at once.
     assign frag_ready = ~valid1_q & accepting & ~port_block;
-    assign push = frag_valid & frag_ready;
+    assign push = frag_valid & ~valid1_q & accepting & ~rst;
 
     // Mark fragments that carry coverage
     logic [FRAGMENTS-1:0] frag_live;

@@ -27,6 +27,7 @@ module tbuf_regs (
     output logic [1:0]  s_axi_rresp,
     input  logic [2:0]  state,
     input  logic        busy,
+    input  logic        px_pending,
     input  logic [31:0] tile_count,
     output logic [31:0] clear_color,
     output logic [23:0] depth_tol
@@ -51,6 +52,9 @@ module tbuf_regs (
     logic [23:0] depth_tol_q;
 
     // Port handshakes
+    // The port block is forced by the reset pin at once, so it masks the port outputs alone. Every
+    // accept inside takes the synchronized reset instead, so that an assertion near a clock edge
+    // cannot reach the load enables of the registers and leave part of one written.
     assign s_axi_awready = write_ready_q & ~port_block;
     assign s_axi_wready = write_ready_q & ~port_block;
     assign s_axi_bvalid = write_pending_q & ~port_block;
@@ -66,7 +70,7 @@ module tbuf_regs (
     logic write_accept;
     logic [5:0] write_index;
 
-    assign write_accept = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
+    assign write_accept = s_axi_awvalid & s_axi_wvalid & write_ready_q & ~rst;
     assign write_index = s_axi_awaddr[7:2];
 
     always_ff @(posedge clk) begin
@@ -132,7 +136,7 @@ module tbuf_regs (
     // same edge, so a read that collides with a write returns the old value.
     logic read_accept;
 
-    assign read_accept = s_axi_arvalid & s_axi_arready;
+    assign read_accept = s_axi_arvalid & ~read_pending_q & ~rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -156,7 +160,7 @@ module tbuf_regs (
                     read_resp_q <= OKAY;
                 end
                 STATUS_INDEX: begin
-                    read_data_q <= {28'd0, busy, state};
+                    read_data_q <= {27'd0, px_pending, busy, state};
                     read_resp_q <= OKAY;
                 end
                 TILE_COUNT_INDEX: begin

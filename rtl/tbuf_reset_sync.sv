@@ -31,6 +31,8 @@ module tbuf_reset_sync (
     assign rst_sync = rst_sync_q;
 
     // Block the port handshakes until the flops have been reset
+    // The block follows the reset pin without a clock, so it may drive port outputs only. Accepts
+    // and load enables inside take rst_sync.
     assign port_block = rst_async | rst_sync_q;
 
 endmodule

@@ -12,6 +12,7 @@ module tbuf_sequencer (
     output logic        accepting,
     output logic [2:0]  state,
     output logic        busy,
+    output logic        px_pending,
     output logic        rsv_valid,
     output logic        rsv_lane,
     output logic        rsv_init,
@@ -123,6 +124,14 @@ module tbuf_sequencer (
             credits_q <= credits_q - 4'(issue_read) + 4'(credit_return);
         end
     end
+
+    // Pixels not yet sent
+    // credits_q plus a credit on its way back is ten less the beats that have been read from the
+    // banks and not yet handshaken on the pixel link, wherever they are. A tile's beats count from
+    // the edge that enters RESOLVE, before its first read, and the bit falls at the edge that
+    // handshakes the last beat, whose credit is then on its way back.
+    assign px_pending = (state_q == RESOLVE) | ~((credits_q == CREDITS)
+                                                 | ((credits_q == CREDITS - 4'd1) & credit_return));
 
     // Clear and read register
     logic rsv_valid_q;

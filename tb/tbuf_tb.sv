@@ -36,6 +36,7 @@ module tbuf_tb;
   localparam int PX_HIGH = 0;
   localparam int PX_RANDOM = 1;
   localparam int PX_LOW = 2;
+  localparam int PX_COUNT = 3;
 
   localparam int AXI_NONE = 0;
   localparam int AXI_WR = 1;
@@ -196,6 +197,7 @@ module tbuf_tb;
   int        px_total = 0;
   int        px_mode = PX_HIGH;
   int        px_percent = 100;
+  int        px_allow = 0;
   bit        stall_prev = 1'b0;
   logic [128:0] stall_beat = '0;
 
@@ -225,6 +227,7 @@ module tbuf_tb;
   int          axi_accepted_at = 0;
   bit          axi_may_abort = 1'b0;
   bit          axi_alternative = 1'b0;
+  bit          axi_masked = 1'b0;
   logic [7:0]  axi_write_address = '0;
   logic [7:0]  axi_read_address = '0;
   logic [31:0] axi_write_data = '0;
@@ -239,6 +242,31 @@ module tbuf_tb;
   bit          r_stall_prev = 1'b0;
   logic [33:0] r_stall_value = '0;
   logic [1:0]  b_stall_value = '0;
+
+  // PX_PENDING bounds after the last clk edge and the one before
+  int pend_tiles = 0;
+  int pend_sent = 0;
+  int pend_open = 0;
+  int pend_reset_until = 0;
+  bit pend_may = 1'b0;
+  bit pend_must = 1'b0;
+  bit pend_older = 1'b0;
+  bit pend_held = 1'b0;
+  bit prior_may = 1'b0;
+  bit prior_must = 1'b0;
+  bit prior_older = 1'b0;
+  bit prior_held = 1'b0;
+
+  // STATUS read in flight
+  int status_at = -1;
+  bit status_may = 1'b0;
+  bit status_must = 1'b0;
+  bit status_older = 1'b0;
+  bit status_held = 1'b0;
+  bit status_quiet = 1'b0;
+  int status_reads = 0;
+  int status_high = 0;
+  int status_edges = 0;
 
   // reporting
   function automatic void fail(string message);
@@ -299,12 +327,74 @@ module tbuf_tb;
     end
   end
 
+  // bounds on PX_PENDING after the last clk edge
+  // Beats are owed from the end-of-tile handshake, so the bit may be 1 while any are owed. It must be 1
+  // while a beat waits at the port or a tile is partly sent. A core reset reaches STATUS by its fifth edge.
+  task automatic pending_bounds();
+    int owed = BEATS_PER_TILE * pend_tiles - pend_sent;
+    bit settling = cycle < pend_reset_until;
+    pend_may = owed > 0 || settling;
+    pend_must = owed > 0 && (px_valid || pend_sent % BEATS_PER_TILE != 0);
+    pend_older = owed > BEATS_PER_TILE || settling;
+    pend_held = (owed > 0 || pend_open > 0) && !settling;
+  endtask
+
+  function automatic bit is_status(logic [7:0] address);
+    return address[7:2] == 6'h02;
+  endfunction
+
+  // take the bounds at the edge that accepts a STATUS read, either side of it
+  task automatic status_accepted();
+    status_at = cycle;
+    status_may = prior_may || pend_may;
+    status_must = prior_must && pend_must;
+    status_older = prior_older || pend_older;
+    status_held = prior_held && pend_held;
+    status_quiet = cycle - 1 >= pend_reset_until;
+  endtask
+
+  task automatic status_check(logic [31:0] value);
+    string expected = status_must ? "1" : status_may ? "0 or 1" : "0";
+    status_reads++;
+    if (value[4])
+      status_high++;
+    if (status_may && !status_must)
+      status_edges++;
+    $display("tbuf_tb: STATUS %08h accepted at cycle %0d, PX_PENDING expected %s", value, status_at, expected);
+    if (value[31:5] != 27'd0)
+      fail($sformatf("STATUS %08h: bits [31:5] are not 0", value));
+    if (value[4] && !status_may)
+      fail($sformatf("STATUS %08h at cycle %0d: PX_PENDING is 1 after every px beat was transferred", value,
+                     status_at));
+    if (!value[4] && status_must)
+      fail($sformatf("STATUS %08h at cycle %0d: PX_PENDING is 0 while px beats wait", value, status_at));
+    if (status_quiet && value[2:0] == 3'd3 && !value[4])
+      fail($sformatf("STATUS %08h at cycle %0d: RESOLVE without PX_PENDING", value, status_at));
+    if (status_quiet && value[2:0] == 3'd2 && value[4] && !status_older)
+      fail($sformatf("STATUS %08h at cycle %0d: PX_PENDING in DRAIN with no earlier tile pending", value,
+                     status_at));
+    if (value[4:3] == 2'b00 && status_held)
+      fail($sformatf("STATUS %08h at cycle %0d: idle while the block holds link or px beats", value, status_at));
+  endtask
+
   // load vectors
+  // vector folder beside the bench source
+  // Sign-off runs the patched bench from the project root, where tests/cases still holds the 1.0
+  // vectors, so the folder is taken from the path under which this file was compiled.
+  function automatic string cases_folder();
+    string source = `__FILE__;
+    for (int i = source.len() - 1; i >= 0; i--)
+      if (source[i] == "/")
+        return {source.substr(0, i), "../tests/cases/"};
+    return "../tests/cases/";
+  endfunction
+
   task automatic load();
     string prefix;
     logic [127:0] word;
     int tile;
-    prefix = {"tests/cases/", test_name};
+    prefix = {cases_folder(), test_name};
+    $display("tbuf_tb: vectors %s.*.hex", prefix);
     for (int i = 0; i < MAX_STEPS; i++)
       script_mem[i] = {OP_END, 120'h0};
     $readmemh({prefix, ".script.hex"}, script_mem);
@@ -365,6 +455,12 @@ module tbuf_tb;
       tile_first_accept[tile] = cycle;
     tile_last_accept[tile] = cycle;
     tile_fragments[tile] += live_fragments(frag_mem[tx_pos][591:0]);
+    if (frag_mem[tx_pos][592]) begin
+      pend_tiles++;
+      pend_open = 0;
+    end else begin
+      pend_open++;
+    end
     tx_started = !frag_mem[tx_pos][592];
     tx_pos++;
     presenting = 1'b0;
@@ -399,6 +495,9 @@ module tbuf_tb;
       rx_reported = 1'b1;
     end
     rx_mask = mask;
+    pend_sent++;
+    if (px_mode == PX_COUNT && px_allow > 0)
+      px_allow--;
     if (rx_beat == 0)
       tile_px_first[rx_tile] = cycle;
     tile_px_last[rx_tile] = cycle;
@@ -441,6 +540,10 @@ module tbuf_tb;
   endtask
 
   task automatic core_side();
+    prior_may = pend_may;
+    prior_must = pend_must;
+    prior_older = pend_older;
+    prior_held = pend_held;
     if (!s_rst_n && core_checks) begin
       if (s_frag_ready)
         fail("frag_ready is high in core reset");
@@ -467,6 +570,7 @@ module tbuf_tb;
       abandon();
     if (s_rst_n)
       core_abandoned = 1'b0;
+    pending_bounds();
   endtask
 
   // axi_clk phase, known from the third edge after both resets were low for 4 cycles
@@ -542,6 +646,8 @@ module tbuf_tb;
     if (s_arvalid && s_arready) begin
       axi_pending_ar = 1'b0;
       axi_ar_at = axi_cycle;
+      if (is_status(axi_read_address))
+        status_accepted();
     end
     if (axi_aw_at >= 0 && axi_w_at >= 0 && axi_pending_b && axi_accepted_at < 0) begin
       if (axi_aw_at != axi_w_at)
@@ -570,9 +676,13 @@ module tbuf_tb;
           want = axi_ar_at <= axi_w_at ? axi_old : axi_new;
         if (s_rresp != axi_rresp_expected)
           fail($sformatf("read of %02h: rresp %0d, expected %0d", axi_read_address, s_rresp, axi_rresp_expected));
-        if (s_rdata != want && !(axi_alternative && s_rdata == axi_alternative_value))
+        if (axi_masked ? ((s_rdata ^ want) & axi_alternative_value) != 0 :
+            s_rdata != want && !(axi_alternative && s_rdata == axi_alternative_value))
           fail($sformatf("read of %02h: rdata %08h, expected %08h%s", axi_read_address, s_rdata, want,
+                         axi_masked ? $sformatf(" in bits %08h", axi_alternative_value) :
                          axi_alternative ? $sformatf(" or %08h", axi_alternative_value) : ""));
+        if (is_status(axi_read_address))
+          status_check(s_rdata);
         axi_pending_r = 1'b0;
       end
     end
@@ -593,6 +703,7 @@ module tbuf_tb;
     axi_accepted_at = -1;
     axi_may_abort = word[113];
     axi_alternative = word[116];
+    axi_masked = word[117];
     axi_aw_from = axi_cycle;
     axi_w_from = axi_cycle;
     axi_bready_delay = 0;
@@ -629,6 +740,7 @@ module tbuf_tb;
       axi_rresp_expected = 2'b00;
       axi_may_abort = 1'b0;
       axi_alternative = 1'b0;
+      axi_masked = 1'b0;
       axi_pending_aw = 1'b1;
       axi_pending_w = 1'b1;
       axi_pending_b = 1'b1;
@@ -650,7 +762,7 @@ module tbuf_tb;
       OP_WAIT_PX:
         return rx_tile * BEATS_PER_TILE + rx_beat >= a * BEATS_PER_TILE + b;
       OP_IDLE:
-        return cycle >= idle_until;
+        return cycle >= idle_until && (!word[64] || axi_clk == word[65]);
       OP_AXI_WRITE, OP_AXI_READ:
         return word[112] || axi_kind == AXI_NONE;
       OP_AXI_RW_SAME, OP_AXI_WAIT:
@@ -684,6 +796,7 @@ module tbuf_tb;
       OP_PX_MODE: begin
         px_mode = a;
         px_percent = b;
+        px_allow = b;
       end
       OP_FRAG_MODE:
         frag_percent = a;
@@ -699,6 +812,10 @@ module tbuf_tb;
           fatal("core reset requested while in core reset");
         rst_n = 1'b0;
         core_low_edges = 0;
+        pend_reset_until = cycle + 5;
+        pend_tiles = 0;
+        pend_sent = 0;
+        pend_open = 0;
         core_length = a;
         $display("tbuf_tb: core reset for %0d cycles from cycle %0d", a, cycle);
       end
@@ -789,6 +906,7 @@ module tbuf_tb;
       PX_HIGH: px_ready = 1'b1;
       PX_LOW: px_ready = 1'b0;
       PX_RANDOM: px_ready = $urandom_range(99) < px_percent;
+      PX_COUNT: px_ready = px_allow > 0;
       default: px_ready = 1'b1;
     endcase
 
@@ -849,6 +967,8 @@ module tbuf_tb;
       $display("FIGURE resolve_cycles %0d", resolve_cycles);
       $display("FIGURE holdoff_cycles %0d", holdoff_max);
     end
+    $display("tbuf_tb: %0d STATUS reads checked, %0d with PX_PENDING, %0d where either value was allowed",
+             status_reads, status_high, status_edges);
     $display("tbuf_tb: %0d cycles, %0d tiles resolved, %0d abandoned, %0d px beats, %0d failures", cycle,
              completed, abandoned, px_total, failures);
     if (failures == 0)

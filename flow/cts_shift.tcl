@@ -18,17 +18,6 @@ read_constraints flow/sdc/$level.shift.sdc
 set_parasitics
 set_propagated_clock [all_clocks]
 
-# Hold the scan enable on the scan flops alone
-# With scan_en held at 1 on the port, the constant reaches the test enable of every clock gate, and
-# the timer then passes no rising edge through the gate, which leaves the gated registers untimed.
-unset_case_analysis [get_ports scan_en]
-set scan_enables {}
-foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend scan_enables $pin
-    }
-}
-set_case_analysis 1 $scan_enables
 estimate_parasitics -placement
 
 # Repair hold at the fast corner

@@ -118,20 +118,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 puts "flat_timing: $mode $corner: constraints read"
 
-# Hold the scan enable on the scan flops alone in shift
-# With scan_en held at 1 on the port, the constant reaches the test enable of every clock gate, and
-# the timer then passes no rising edge through the gate, which leaves the gated registers untimed.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach pin [get_pins -hierarchical */SE] {
-        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend scan_enables $pin
-        }
-    }
-    set_case_analysis 1 $scan_enables
-    puts "flat_timing: $mode $corner: scan_en held on [llength $scan_enables] scan flops"
-}
 set_propagated_clock [all_clocks]
 write_sdc $out_dir/constraints.sdc
 foreach clock [all_clocks] {

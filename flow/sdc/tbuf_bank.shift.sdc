@@ -6,8 +6,19 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Mode
-# scan_en high shifts every chain, and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en high shifts every chain and opens every clock gate.
+# The enable is held on the scan flops' SE pins rather than on the port, because a clock gate whose test
+# enable is constant passes no edge in the timer, which would leave every register behind it untimed.
+# The synthesized netlist has no scan flop yet.
+set scan_enables {}
+foreach pin [get_pins -quiet -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend scan_enables $pin
+    }
+}
+if {[llength $scan_enables] > 0} {
+    set_case_analysis 1 $scan_enables
+}
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -14,7 +14,6 @@ include flow/flow.mk
 include scripts/scan.mk scripts/checks.mk scripts/flat.mk
 include scripts/handoff.mk scripts/picture.mk
 include scripts/ir.mk
-include eco/eco.mk
 
 .PHONY: help ci signoff partition-tbuf_bank partition-tbuf_resolve signoff-build signoff-run signoff-checks signoff-function signoff-early check-floorplan \
 	check-floorplan-fault flow-fault
@@ -30,12 +29,11 @@ help:
 	@echo "make ir-partitions   the top's static drop at the partitions' pins; make ir-partitions-fault: its planted faults"
 
 # sign-off of function at every level
-signoff-function: eco-sources
+signoff-function:
 	for level in tbuf_bank tbuf_resolve; do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(THREADS) || exit 1; \
 	done
 	signoff run signoff/tbuf.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
-	signoff run signoff/tbuf_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # constraints and taps on the placed or synthesized database
 signoff-early: build/tbuf_bank/4_place.odb build/tbuf_resolve/4_place.odb build/tbuf/1_synth.v
@@ -48,8 +46,6 @@ check-floorplan: build/tbuf_bank/4_place.odb build/tbuf_resolve/4_place.odb
 	python3 scripts/check_floorplan.py --level tbuf_resolve --odb build/tbuf_resolve/4_place.odb
 
 ci: signoff-function
-	$(MAKE) eco-sim
-	$(MAKE) eco-sim-fault
 	$(MAKE) xsim
 	$(MAKE) xsim-fault
 	$(MAKE) sim-reads-fault
@@ -97,7 +93,6 @@ signoff-run: signoff-build
 	  signoff run signoff/$$level.toml -j $(THREADS) --record > build/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff_$$level.log; \
 	done; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # The project's own checks on the finished levels
@@ -111,14 +106,12 @@ signoff-checks: signoff-build
 	$(MAKE) ir-partitions || status=1; \
 	$(MAKE) xsim || status=1; \
 	$(MAKE) xsim-gates || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# Release 1.0 is built first, then the ECO of release 1.1 on its routed top
+# Every level to GDS, then sign-off and the checks, each run to its end
 signoff:
 	status=0; \
 	$(MAKE) signoff-build || exit 1; \
-	$(MAKE) eco || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status

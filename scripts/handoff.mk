@@ -12,9 +12,7 @@ HANDOFF_MODES_tbuf_bank := func shift
 HANDOFF_MODES_tbuf_resolve := func shift
 
 # Folder of each level's final database
-# Release 1.1 takes the top from the ECO's folder, laid out as build/tbuf, and the partitions as built;
-# HANDOFF_TOP_DIR=build/tbuf gives the views of release 1.0.
-HANDOFF_TOP_DIR ?= build/tbuf_eco
+HANDOFF_TOP_DIR ?= build/tbuf
 HANDOFF_SOURCE_tbuf := $(HANDOFF_TOP_DIR)
 HANDOFF_SOURCE_tbuf_bank := build/tbuf_bank
 HANDOFF_SOURCE_tbuf_resolve := build/tbuf_resolve

@@ -179,8 +179,8 @@ can drive them from any source that settles within that period.
 
 Assert both resets together at power-up. Until both have been low together,
 the phase of ``axi_clk`` is undefined. A transfer offered right after a reset
-waits, and after a core reset ``frag_ready`` rises about 137 cycles after the
-release, once every slot has been cleared. What each reset does alone is
+waits, and after a core reset ``frag_ready`` rises at the 137th ``clk`` edge
+after the release, once every slot has been cleared. What each reset does alone is
 specified in Tomtit-TBUF interface, section Resets.
 
 

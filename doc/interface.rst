@@ -447,8 +447,8 @@ every byte address within a register selects that register.
      - STATUS
      - read-only
      - 0x0000_0008 (core reset)
-     - Bits [2:0] sequencer state, bit 3 busy, bit 4 PX_PENDING
-       (from release 1.1), bits [31:5] read 0
+     - Bits [2:0] sequencer state, bit 3 busy, bit 4 PX_PENDING, bits
+       [31:5] read 0
    * - 0x0C
      - TILE_COUNT
      - read-only
@@ -540,7 +540,8 @@ A write is accepted at an edge at which ``s_axi_awvalid``,
 ``s_axi_awready`` and ``s_axi_wready`` are always equal, and they are high
 only in a cycle in which both valids are high and ``s_axi_bvalid`` is low, so
 the address and data handshakes always happen at the same edge. The readies
-are registered, so they rise one or more cycles after both valids are seen.
+rise in the cycle after the first edge at which both valids are high and
+``s_axi_bvalid`` is low, so the write is accepted at the next edge.
 The master must not wait for one ready before raising the other valid.
 
 ``s_axi_bvalid`` rises at the acceptance edge and stays high, with
@@ -557,7 +558,10 @@ Reads
 A read is accepted at an edge at which ``s_axi_arvalid`` and ``s_axi_arready``
 are both high. ``s_axi_arready`` is driven from registers and does not depend
 on ``s_axi_arvalid``, so it can be high before a read arrives, and it is low in
-every cycle in which ``s_axi_rvalid`` is high. ``s_axi_rvalid`` rises at the
+every cycle in which ``s_axi_rvalid`` is high. ``s_axi_arready`` is high in
+every other cycle out of reset, so a read is accepted at the first edge at
+which ``s_axi_arvalid`` is high and ``s_axi_rvalid`` is low. ``s_axi_rvalid``
+rises at the
 acceptance edge and stays high, with ``s_axi_rdata`` and ``s_axi_rresp``
 stable, until the edge at which ``s_axi_rready`` is high. No further read is
 accepted while read data is pending. The read and write channels are
@@ -686,9 +690,14 @@ A core reset abandons the tile in progress. Fragments already accepted are
 dropped, ``px_valid`` falls without a transfer, and the rest of the tile,
 including its ``px_last``, never appears. The skid buffer, the lanes, the
 sequencer, resolve, the egress queue, the beat counter and TILE_COUNT are
-reset. After the release the sequencer clears every slot (INIT) and then
-enters ACCEPT, and ``frag_ready`` rises about 137 cycles after the release.
-STATUS reads 0x0000_0008 while the core is in reset and during INIT.
+reset. After the release the sequencer clears every slot (INIT), spends one
+cycle in FLUSH while the last clear is written, and then enters ACCEPT.
+``frag_ready`` rises at the 137th ``clk`` edge after the release.
+
+A STATUS or TILE_COUNT read accepted before the fifth ``clk`` edge after the
+assertion may return a value from before the reset or one that the core
+reached after it. From that edge STATUS reads 0x0000_0008 until INIT ends,
+and 0x0000_000C in the one FLUSH cycle that follows.
 
 Shader export and the memory write path must be reset with the core. The
 first beat accepted after a core reset is a tile's first beat, and the first
@@ -704,9 +713,9 @@ master outside must be reset with it. CLEAR_COLOR and DEPTH_TOL return to 0
 by the third ``axi_clk`` edge after assertion. The core keeps running. A tile
 already dispatched keeps its own copies, and the next tile samples the reset
 values unless they are written again first. A tile whose first beat is
-dispatched in the first three ``axi_clk`` cycles of the reset samples either
-the old values or 0. STATUS and TILE_COUNT are core state and are not
-changed. ``axi_clk`` keeps running.
+dispatched in the first three ``axi_clk`` cycles of the reset samples the old
+values, those of a write that the reset overtook, or 0. STATUS and TILE_COUNT
+are core state and are not changed. ``axi_clk`` keeps running.
 
 Both resets
 -----------
@@ -714,8 +723,9 @@ Both resets
 When both resets are asserted together, each domain behaves as above. In
 addition, the divider is restarted once, as described in `Clocks`_, by a
 one-cycle pulse that is made from both resets being low and synchronized to
-``clk``. The pulse comes after the first of the two resets is released, so
-there is exactly one restart for each period in which both were low. With an
+``clk``. The pulse comes at the third ``clk`` edge after the first of the two
+resets is released. If both are low together again before that edge, that
+restart is dropped and the new period gives its own. With an
 overlap shorter than 4 ``clk`` cycles the restart may or may not happen.
 ``axi_clk`` keeps toggling in every case, and the two resets can be released
 in either order.
@@ -775,7 +785,9 @@ Where requests meet
      - No transfer is accepted after the assertion. The tile is abandoned.
    * - An AXI reset against a write
      - The write is either accepted before the assertion, and takes effect,
-       or not accepted. Its response is lost. The register then returns to
-       0.
+       or not accepted at the port. A write whose handshake edge comes after
+       the assertion may still be written inside. Its response is lost. The
+       register then returns to 0.
    * - An AXI reset against a tile's first beat
-     - The tile takes either the value before the reset or 0.
+     - The tile takes the value before the reset, the value of a write that
+       the reset overtook, or 0.

@@ -455,13 +455,18 @@ Each domain has its own ``tbuf_reset_sync``.
        release.
 
 Ordinary flops use ``rst_sync`` as a synchronous reset, because ASAP7 scan
-flops have no reset pin. Since it asserts synchronously, no register can be
-torn by a reset that arrives near a clock edge (R13). The paths from
-``rst_sync`` are timed as ordinary synchronous paths. The port handshakes
-(``frag_ready``, ``px_valid``, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``) are forced low by
-``rst_async`` OR ``rst_sync`` of their domain, from the assertion until the
-synchronous reset has released.
+flops have no reset pin. The paths from ``rst_sync`` are timed as ordinary
+synchronous paths. The port handshakes (``frag_ready``, ``px_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+``s_axi_rvalid``) are forced low by ``rst_async`` OR ``rst_sync`` of their
+domain (``port_block``), from the assertion until the synchronous reset has
+released. That signal drives the port outputs alone. The accepts and load
+enables inside (``write_accept``, ``read_accept``, the skid buffer's push and
+the egress handshake ``px_fire``) take ``rst_sync`` instead, so a reset that
+arrives near a clock edge reaches no register's load enable and no register
+can be torn (R13). A write or a beat accepted inside at an edge at which the
+port already shows the ready low is lost with the rest of the domain's state
+at the synchronous reset.
 
 Counting from the first edge E1 after assertion, the top's core flops are
 reset at E3. The top registers ``rst_sync`` once more for the partitions
@@ -667,7 +672,9 @@ more of their edge.
      - The tile's DEPTH_TOL
    * - ``rsv_valid``, ``rsv_lane``, ``rsv_init``, ``rsv_addr``
      - 1, 1, 1, 7
-     - Read and clear one lane, or clear both lanes (INIT)
+     - ``rsv_valid`` reads and clears word ``rsv_addr`` of lane ``rsv_lane``.
+       ``rsv_init``, with ``rsv_valid`` low, clears word ``rsv_addr`` of both
+       lanes with no read (INIT). The two are never high together.
    * - ``line_valid``, ``line_data``
      - 1, 40 x SLOTS
      - Slot s at [40s +: 40] as {color[31:0], coverage[7:0]}

@@ -13,7 +13,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/scan.mk scripts/checks.mk scripts/flat.mk
 include scripts/handoff.mk scripts/picture.mk
-include scripts/ir.mk
+include scripts/ir.mk scripts/reset.mk
 
 .PHONY: help ci signoff partition-tbuf_bank partition-tbuf_resolve signoff-build signoff-run signoff-checks signoff-function signoff-early check-floorplan \
 	check-floorplan-fault flow-fault
@@ -27,6 +27,7 @@ help:
 	@echo "make handoff         hand-off views of every finished level; make tap-spread: the top's tap spread"
 	@echo "make picture         layout pictures of the top in runs/ (PICTURE_DIR=build/tbuf)"
 	@echo "make ir-partitions   the top's static drop at the partitions' pins; make ir-partitions-fault: its planted faults"
+	@echo "make reset-paths     where the reset pins' assertion reaches in the synthesized top; make reset-paths-fault: its planted fault"
 
 # sign-off of function at every level
 signoff-function:

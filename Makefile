@@ -53,6 +53,8 @@ ci: signoff-function
 	$(MAKE) place LEVEL=tbuf_bank
 	$(MAKE) place LEVEL=tbuf_resolve
 	$(MAKE) synth LEVEL=tbuf
+	$(MAKE) reset-paths
+	$(MAKE) reset-paths-fault
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault

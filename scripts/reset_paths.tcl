@@ -143,8 +143,9 @@ if {[dict size $registers] == 0} {
 }
 progress "Liberty marks [expr {[dict size $registers] - $gates}] registers and $gates clock gates"
 
-# Find the second stage of each reset synchronizer
-set source_pattern {^(u_reset_core|u_reset_axi)\.u_sync\.u_stage2$}
+# Find the second stage of each synchronizer that a reset pin clears
+# The clock generator's restart synchronizer is cleared while both resets are low.
+set source_pattern {^(u_reset_core|u_reset_axi|u_clkgen)\.(u_sync|u_restart_sync)\.u_stage2$}
 set sources {}
 foreach inst $instances {
     if {[regexp $source_pattern [get_full_name $inst] -> block]} {
@@ -152,9 +153,9 @@ foreach inst $instances {
     }
 }
 set found [lsort [lmap source $sources {lindex $source 0}]]
-if {$found != {u_reset_axi u_reset_core}} {
-    fail "expected exactly two synchronizer stages matching $source_pattern (u_reset_core, u_reset_axi),\
-found [llength $sources]: [lmap source $sources {get_full_name [lindex $source 1]}]"
+if {$found != {u_clkgen u_reset_axi u_reset_core}} {
+    fail "expected exactly three synchronizer stages matching $source_pattern (u_clkgen, u_reset_axi,\
+u_reset_core), found [llength $sources]: [lmap source $sources {get_full_name [lindex $source 1]}]"
 }
 
 # Collect the asynchronous set and clear pins
@@ -245,7 +246,17 @@ proc example_path {source_pin reached endpoint net} {
 }
 
 # Check every endpoint against the ports and the next stage that the reset may reach
-set allowed_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid frag_ready px_valid}
+# The reset synchronizers may reach their domain's handshake outputs and their own next stage.
+# The restart synchronizer may reach its own next stage and the divider, whose input takes the
+# one-cycle restart pulse. Both resets asserted again within that cycle can change the divider's
+# input near an edge, while both domains are in reset and the next release restarts the divider
+# again, so no transfer and no register value depends on it.
+set allowed_ports(u_reset_core) {frag_ready px_valid}
+set allowed_ports(u_reset_axi) {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}
+set allowed_ports(u_clkgen) {}
+set allowed_registers(u_reset_core) {u_reset_core.rst_hold_q_reg/D}
+set allowed_registers(u_reset_axi) {u_reset_axi.rst_hold_q_reg/D}
+set allowed_registers(u_clkgen) {u_clkgen.restart_armed_q_reg/D u_clkgen.u_divider/D}
 set offending 0
 foreach source [lsort -index 0 $sources] {
     lassign $source block inst
@@ -271,7 +282,6 @@ foreach source [lsort -index 0 $sources] {
     }
 
     # Trace each output and judge its endpoints
-    set next_stage "$block.rst_hold_q_reg"
     foreach pin $outputs {
         progress "$block: source [get_full_name $pin] ($cell), net [get_full_name [$pin net]]"
         lassign [trace_fanout $pin] endpoints reached cells
@@ -279,10 +289,11 @@ foreach source [lsort -index 0 $sources] {
         foreach endpoint [lsort -dictionary [dict keys $endpoints]] {
             lassign [dict get $endpoints $endpoint] kind net
             set ok 0
-            if {$kind == "port" && $endpoint in $allowed_ports} {
+            set register [file dirname $endpoint]
+            if {$kind == "port" && $endpoint in $allowed_ports($block)} {
                 set ok 1
-            } elseif {$endpoint == "$next_stage/D" && [dict exists $registers $next_stage]
-                      && [dict get $registers $next_stage] == "register"} {
+            } elseif {$endpoint in $allowed_registers($block) && [dict exists $registers $register]
+                      && [dict get $registers $register] == "register"} {
                 set ok 1
             }
             if {$ok} {
@@ -305,5 +316,5 @@ foreach source [lsort -index 0 $sources] {
 if {$offending > 0} {
     fail "$offending endpoints take the asynchronous reset assertion through combinational logic"
 }
-progress "PASS: both synchronizers reach only the allowed ports and their own next stage"
+progress "PASS: the three synchronizers reach only the allowed ports and registers"
 exit 0

@@ -195,13 +195,16 @@ Faults found later
        reached the bits of the register at different times around a clock
        edge.
      - Ordinary flops take a copy of the reset that passes two more flops,
-       so it asserts synchronously. Only the port handshakes are forced low
-       asynchronously.
+       so it asserts synchronously. Only the port outputs of the handshakes
+       are forced low asynchronously, and every accept and load enable inside
+       takes the synchronous copy.
      - fixed
-     - timing of the reset paths as synchronous paths, and
-       ``test=reset_sweep`` and ``test=axi_reset``, which assert a reset at
-       successive cycles of a register write, a TILE_COUNT read and a
-       tile's sampling of the registers
+     - ``make reset-paths``, which fails when the asynchronous assertion
+       reaches any register, clock gate or SRAM pin of the synthesized top;
+       timing of the reset paths as synchronous paths; ``test=reset_sweep``
+       and ``test=axi_reset``, which assert a reset at successive cycles of a
+       register write, a TILE_COUNT read and a tile's sampling of the
+       registers (in zero-delay simulation, which cannot show a torn value)
    * - R14
      - medium
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) is a clock

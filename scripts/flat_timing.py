@@ -21,9 +21,9 @@ CORE_CLOCK = "clk"
 SETUP_CORNER = "SS"
 HOLD_CORNER = "FF"
 
-# Capture runs at 10 ns, where the risk is hold. It is judged on hold at both corners, and its
-# setup is only reported.
-HOLD_MODES = {"capture"}
+# Shift and capture run at 10 ns, where the risk is hold. They are judged on hold at both corners,
+# and their setup is only reported.
+HOLD_MODES = {"shift", "capture"}
 
 # The partitions have no capture constraints. Their functional ones give the port budgets, because
 # scan_en is low in capture as in func.

@@ -109,6 +109,8 @@ signoff-checks: signoff-build
 	$(MAKE) ir-partitions || status=1; \
 	$(MAKE) xsim || status=1; \
 	$(MAKE) xsim-gates || status=1; \
+	$(MAKE) reset-paths RESET_NETLIST=build/tbuf/final.v RESET_LOG=build/reset_paths_final.log || status=1; \
+	$(MAKE) check-final-eco-hold-fault || status=1; \
 	exit $$status
 
 # Every level to GDS, then sign-off and the checks, each run to its end

@@ -11,7 +11,7 @@ include tb/tb.mk
 include tb/xsim.mk
 include model/model.mk
 include flow/flow.mk
-include scripts/scan.mk scripts/checks.mk scripts/flat.mk
+include scripts/scan.mk scripts/checks.mk scripts/flat.mk scripts/untimed.mk
 include scripts/handoff.mk scripts/picture.mk
 include scripts/ir.mk scripts/reset.mk
 

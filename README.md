@@ -150,6 +150,7 @@ flow/gds.sh also runs the platform's generate_klayout_tech.py with
 | `make xsim-gates` | the same simulation on the routed netlists of the top and its partitions, with the kit's cell models (`make xsim-gates-fault`: its planted fault) |
 | `make scan-sim LEVEL=tbuf` | flushes a pattern through every scan chain of a level's final netlist |
 | `make check-final LEVEL=tbuf` | SLVT share, hold-buffer area, utilization, channels and pin order of a final database |
+| `make check-untimed` | counts the register data pins that the committed SDC of each level and mode leaves without a setup or a hold check, on the placed partitions and the synthesized top (`UNTIMED_STAGE=final`: on every level's final database; `make check-untimed-fault`: its planted fault) |
 | `make flat-timing` | every level's final netlist and SPEF in one timing session, func, shift and capture, SS and FF |
 | `make ir-partitions` | the top's static drop with each partition's current spread over its via landings |
 | `make eco` | the release 1.1 ECO on the routed 1.0 top, into build/tbuf_eco (needs the 1.0 levels built) |

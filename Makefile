@@ -58,6 +58,8 @@ ci: signoff-function
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) check-untimed
+	$(MAKE) check-untimed-fault
 	$(MAKE) flow-fault
 
 # the floorplan check must fail on a planted fault
@@ -111,6 +113,7 @@ signoff-checks: signoff-build
 	$(MAKE) xsim-gates || status=1; \
 	$(MAKE) reset-paths RESET_NETLIST=build/tbuf/final.v RESET_LOG=build/reset_paths_final.log || status=1; \
 	$(MAKE) check-final-eco-hold-fault || status=1; \
+	$(MAKE) check-untimed UNTIMED_STAGE=final UNTIMED_DIR=build/untimed_final || status=1; \
 	exit $$status
 
 # Every level to GDS, then sign-off and the checks, each run to its end

@@ -50,6 +50,7 @@ ci: signoff-function
 	$(MAKE) xsim
 	$(MAKE) xsim-fault
 	$(MAKE) sim-reads-fault
+	$(MAKE) sim-px-fault
 	$(MAKE) place LEVEL=tbuf_bank
 	$(MAKE) place LEVEL=tbuf_resolve
 	$(MAKE) synth LEVEL=tbuf

@@ -13,7 +13,7 @@ TB_PERIOD_NS := 1.111
 TB_FAULT_BUILD := $(TB_BUILD)/reads_fault
 TB_FLAGS := --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal
 
-.PHONY: cases sim sim-reads sim-reads-fault tb-force
+.PHONY: cases sim sim-reads sim-reads-fault sim-px-fault tb-force
 
 # regenerate the vectors from the reference model
 cases:
@@ -83,3 +83,20 @@ sim-reads-fault: sim-reads
 	  test $$status -eq 0 && grep -q "^BENCH FAIL: lane 0 slot 0 SRAM read in" $(TB_FAULT_BUILD)/run.log \
 	  && [ "$$(grep -v '^- ' $(TB_FAULT_BUILD)/run.log | tail -1)" != "BENCH PASS" ]
 	@echo "sim-reads-fault: the planted fault was caught"
+
+# the registers run must fail on each planted fault of PX_PENDING (STATUS bit 4)
+TB_PX_RUN := +test=registers +seed=4
+sim-px-fault:
+	@for fault in tests/faults/px_pending_*.patch; do \
+	  name=$$(basename $$fault .patch); dir=$(TB_BUILD)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl sim $$dir/ && patch -d $$dir -p1 --quiet < $$fault || exit 1; \
+	  echo "sim-px-fault: $$name: building"; \
+	  (cd $$dir && verilator $(TB_FLAGS) --top-module tbuf_tb -Mdir obj $(CURDIR)/$(TB_SOURCES) $(TB_DESIGN) \
+	    > build.log 2>&1) || { tail -n 20 $$dir/build.log; echo "sim-px-fault: $$name: build failed"; exit 1; }; \
+	  timeout 120 $$dir/obj/Vtbuf_tb $(TB_PX_RUN) +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
+	  grep -m 2 'BENCH FAIL' $$dir/run.log; \
+	  if [ "$$(grep -v '^- ' $$dir/run.log | tail -1)" = "BENCH PASS" ] || ! grep -q 'BENCH FAIL' $$dir/run.log; then \
+	    echo "sim-px-fault: $$name was not caught"; exit 1; fi; \
+	  echo "sim-px-fault: $$name was caught"; \
+	done
+

@@ -8,110 +8,72 @@ path. An AXI4-Lite port holds the clear color, the depth tolerance and the
 status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 (two lanes of five 128 x 64 SRAMs each) and one `tbuf_resolve`.
 
-[![tbuf of release 1.1 as routed in run r24, four banks around the resolve column, the channel between the bank rows with the ECO's cells, and the logic strip along the south edge](runs/tbuf_eco_final_small.png)](runs/tbuf_eco_final.png)
+[![tbuf of release 1.2 as routed in run r25, four banks around the resolve column, the channel between the bank rows and the logic strip along the south edge](runs/tbuf_final_small.png)](runs/tbuf_final.png)
 
-*The top of release 1.1 as routed in run r24 (323.3 x 165.8 um), drawn by
-`make picture PICTURE_DIR=build/tbuf_eco` with the M8 and M9 supply mesh
-hidden and the metals below it dimmed. The four `tbuf_bank` partitions
-(`u_bank0` to `u_bank3`, white frames) each hold a row of ten slot SRAMs
-(orange), and `u_resolve` is the column between them. The top's own logic
-(blue) fills the channel between the bank rows and the strip along the
-south edge. The 15 cells that the release 1.1 ECO added (red) lie in the
-channel, from the sequencer's credit logic in the east to the AXI read data
-register in the west. The clock H-tree (yellow) starts at the `clk` pin in
-the middle of the south edge. Its trunk runs along the strip to the taps of
-resolve and the logic, and from the bar one wire rises to the channel and
-runs west and east along it to the taps of the bank pairs. The tree's wires
-on M6 and M7 are drawn wide, and its lower wires, delay pads and leaf
-buffers' nets thin. Below the south edge are the fragment pins (green),
-`clk` and the pixel pins (magenta). runs/tbuf_final.png shows release 1.0
-(run r23) the same way.*
+*The top of release 1.2 as routed in run r25 (323.3 x 165.8 um), drawn by
+`make picture` with the M8 and M9 supply mesh hidden and the metals below
+it dimmed. The four `tbuf_bank` partitions (`u_bank0` to `u_bank3`, white
+frames) each hold a row of ten slot SRAMs (orange), and `u_resolve` is the
+column between them. The top's own logic (blue) fills the channel between
+the bank rows and the strip along the south edge. The clock H-tree (yellow)
+starts at the `clk` pin in the middle of the south edge. Its trunk runs
+along the strip to the taps of resolve and the logic, and from the bar one
+wire rises to the channel and runs west and east along it to the taps of
+the bank pairs. The tree's wires on M6 and M7 are drawn wide, and its lower
+wires, delay pads and leaf buffers' nets thin. Below the south edge are the
+fragment pins (green), `clk` and the pixel pins (magenta).*
 
 ## Status
 
-Release 1.1 is run r24 (runs/r24_release_make.rst): one uninterrupted
-`make signoff` from an empty build folder in a fresh clone. It rebuilt every
-level of release 1.0 equal to r23 (the same route and final databases, LEFs
-and timing views byte for byte) and then made the release 1.1 ECO on the 1.0
-top. The run started at commit 3401b76, and its checkout was moved on to the
-commits that wrote the ECO stage (0bac994) and the ECO's pending rows
-(f346658) while the 1.0 levels were built; no file that a 1.0 stage reads
-changed (runs/r24_release_make.rst lists the moves).
+Release 1.2 is run r25 (runs/r25_release_make.rst): one uninterrupted
+`make signoff` from an empty build folder in a fresh clone, at commit
+ca3d3f6. «CHECKOUT MOVES»
 
-Release 1.1 adds STATUS bit 4, PX_PENDING, high while a beat of a resolved
-tile has not yet been transferred on the pixel link, so that a driver can
-tell from STATUS when the block holds no fragment and no pixel. It is a
-functional ECO on the routed 1.0 top (`make eco`, eco/): the 1.0 RTL, bench
-and flow scripts are unchanged, the change is a patch set in eco/ applied to
-a copy, and the ECO adds 15 cells (12 of the new cone and 3 repeaters on its
-longest net), removes 3 and reroutes 97 nets. Ports, pins, pin order,
-outline, clock tree and the placement of every other 1.0 cell are unchanged
-(sign-off's frozen check), and the ECO's netlist is proved equal to the
-patched RTL's synthesis.
+Release 1.2 is built from the RTL. It holds STATUS bit 4, PX_PENDING, which
+release 1.1 added as an ECO on the routed 1.0 top, and it mends two faults
+of the earlier releases:
 
-- Signed off: `tbuf_bank` and `tbuf_resolve`, unchanged from release 1.0
-  (SIGNOFF PASS).
-- Not signed off: the top of release 1.0 (`tbuf`) and of release 1.1
-  (`tbuf_eco`, the ECO). Each gives SIGNOFF OPEN: every check passes but
-  the two rows that signoff/pending holds as limitations of the `signoff`
-  command, the static drop (5.05% VDD / 4.67% VSS against 2.5%) and the
-  mutant bar (25 of 30 caught against 26). `signoff run --release`, which
-  leaves nothing open, fails the ECO on those two rows alone (SIGNOFF FAIL,
-  29 checks passed), as it failed the 1.0 top in r23. Each row has a
-  stand-in check of the project's own, which passes on both tops (see Open
-  items).
-- The project's own checks all pass on both tops: flat timing of the three
-  levels in func, shift and capture at SS and FF (every partition budget
-  kept), check_final, the scan shift simulation of all twelve chains,
-  `make ir-partitions`, the four-state reset simulation on the RTL and on
-  the routed netlists, the ECO's own timing check of its changed endpoint
-  and nets, and the release 1.1 bench on the patched sources.
+- A reset asserted just before a clock edge could leave CLEAR_COLOR,
+  DEPTH_TOL, the read data or the egress's tile count partly written,
+  because the port block, which the reset pin forces without a clock, also
+  gated the accepts inside. Those now take the synchronized reset, and the
+  port block drives the port outputs alone. `make reset-paths` (in CI)
+  checks the synthesized and the routed top for any other path from a
+  synchronizer that a reset pin clears; on the RTL of release 1.1 it fails
+  with 122 registers and clock gates.
+- The shift SDCs held scan_en on the port, which left every register behind
+  a clock gate untimed in shift (2,760 of resolve's 2,774 register data
+  pins). They now hold it on the scan flops' SE pins, so sign-off's shift
+  mode and the handed-off SDCs time every register; `make check-untimed`
+  (in CI) counts the register data pins that any mode leaves untimed.
+
+The hold-buffer share of check_final now counts the buffers that the top's
+last ECO session puts ahead of single register pins (`eco_hold_pin_<N>`),
+which it had left out.
+
+«VERDICT LIST»
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-| tbuf_resolve | SIGNOFF PASS (27 checks passed) | none | r24 |
-| tbuf_bank | SIGNOFF PASS (29 checks passed) | none | r24 |
-| tbuf, release 1.0 | SIGNOFF OPEN (27 checks passed), not signed off | static drop 5.05% / 4.67% (limit 2.5%) and mutants 25 of 30 (bar 26), both tool limitations (pending; stand-ins under Open items) | r24 |
-| tbuf_eco, release 1.1 | SIGNOFF OPEN (28 checks passed), not signed off | the same two tool rows, with the same figures | r24 |
+«VERDICT TABLE»
 
-The targets, for the top of release 1.1 (the ECO) and the partitions:
+The targets:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fragments a cycle, conflict-free quads | 8.0 | 8.000 | bench `test=workload` on the patched sources |
-| resolve cycles a tile, px_ready high | at most 256 | 256 | bench `test=workload` on the patched sources |
-| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +14.6 ps, bank +13.2 ps, top +10.5 ps (+11.2 ps in 1.0) | r24 |
-| hold slack, extracted | 0 or better | resolve +5.5 ps, bank +2.4 ps, top +3.6 ps (+4.3 ps in 1.0) | r24 |
-| clock-pin slew at TT | at most 60 ps | met at every level | r24 |
-| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.1 ps, resolve 303.8 ps | r24 |
-| clock insertion, flat, SS | at most 595 ps | 562.2 ps | r24 |
-| clock skew, flat, SS and FF | at most 100 ps | 94.1 ps at SS, 59.9 ps at FF; clk_axi 8.7 and 7.3 ps | r24 |
-| H-tree tap spread, SS and FF | at most 20 ps | 7.4 and 16.2 ps in flat timing | r24 |
-| partition port budgets, flat | each share kept | every setup and hold share kept in every mode (closest: 8.2 ps to spare in setup at SS, 6.5 ps in hold at FF) | r24 |
-| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r24 |
-| utilization | bank 54%, resolve 50% | 57.8%, 53.5% after tree and hold repair (each within its band of 5 points) | r24 |
-| SLVT share | at most 28% of cells | bank 0.1%, resolve 0.0%, top 1.0% | r24 |
-| hold buffers | under 10% of cell area | bank 9.66%, resolve 4.57%, top 8.26% | r24 |
-| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r24 |
-| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r24 |
-| lines and branches covered | 90% | 99.3% of lines, 99.4% of branches at the top, on the patched sources | sign-off coverage, r24 |
-| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r24 |
-| size of the ECO | the plan's goals: at most 20 cells added, 10 removed, 150 nets rerouted | 15 added, 3 removed, 97 rerouted | r24 |
+«TARGET TABLE»
 
-Every figure of the tables comes from r24, whose build is that of commit
-f346658 (the commits after it change documents and run records alone);
-runs/signoff.csv holds sign-off's own. Release 1.0 was run r23 and is
-rebuilt exactly by r24.
+Every figure of the tables comes from r25, whose build is that of commit
+«BUILD COMMIT»; runs/signoff.csv holds sign-off's own. Release 1.1 was run
+r24 (runs/r24_release_make.rst), and its ECO's scripts and patches stay in
+eco/ and signoff/tbuf_eco.toml, outside the build and CI: they run at
+commit 1411a4f (`make eco`, `make eco-signoff`, `make eco-checks` there).
 
-The release is made with the tops' two tool rows open: each is a
-limitation of the `signoff` command, which the project neither changes nor
-works round, and neither top is signed off until the command can judge it.
-
-RTL freeze: the routed runs of this pass called for no RTL change, so the
-RTL is frozen as it stands at commit d144c56, the last commit that changed
-it. Release 1.1 changes the RTL only through eco/rtl.patch, for the STATUS
-bit that the chip's driver asks for, and rtl/ stays as released in 1.0. A later RTL change needs a reason from a report, a review or a failing
-test, named in its commit. CI runs coverage from the freeze on.
+RTL freeze: the RTL was frozen at commit d144c56. Commit bca22ee changed it
+for the reset fault above and took in the PX_PENDING patch of release 1.1;
+runs/rtl_freeze.rst gives the reason. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. CI runs
+coverage from the freeze on.
 
 ## Tools
 
@@ -149,18 +111,16 @@ flow/gds.sh also runs the platform's generate_klayout_tech.py with
 | `make xsim` | the four-state reset simulation in Icarus |
 | `make xsim-gates` | the same simulation on the routed netlists of the top and its partitions, with the kit's cell models (`make xsim-gates-fault`: its planted fault) |
 | `make scan-sim LEVEL=tbuf` | flushes a pattern through every scan chain of a level's final netlist |
-| `make check-final LEVEL=tbuf` | SLVT share, hold-buffer area, utilization, channels and pin order of a final database |
+| `make check-final LEVEL=tbuf` | SLVT share, hold-buffer area, utilization, channels and pin order of a final database (`make check-final-fault`, `make check-final-eco-hold-fault`: planted faults of its hold-buffer share) |
+| `make reset-paths` | where the asynchronous assertion of the reset pins reaches in the synthesized top (`RESET_NETLIST=build/tbuf/final.v`: in the routed one; `make reset-paths-fault`: its planted fault) |
 | `make check-untimed` | counts the register data pins that the committed SDC of each level and mode leaves without a setup or a hold check, on the placed partitions and the synthesized top (`UNTIMED_STAGE=final`: on every level's final database; `make check-untimed-fault`: its planted fault) |
 | `make flat-timing` | every level's final netlist and SPEF in one timing session, func, shift and capture, SS and FF |
 | `make ir-partitions` | the top's static drop with each partition's current spread over its via landings |
-| `make eco` | the release 1.1 ECO on the routed 1.0 top, into build/tbuf_eco (needs the 1.0 levels built) |
-| `make eco-sim` | the release 1.1 bench on the patched sources (`make eco-sim-fault`: its two planted faults of the new bit) |
-| `make eco-checks` | the project's checks on the ECO's database; `make eco-signoff`: its sign-off |
-| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlists, one SPEF at nominal RC and SDCs of every finished level, in build/handoff: release 1.1, with the ECO's top (`HANDOFF_TOP_DIR=build/tbuf` gives the 1.0 top's) |
-| `make picture` | the top's layout pictures, runs/tbuf_final.png and runs/tbuf_final_small.png (`PICTURE_DIR=build/tbuf_eco` draws the ECO's top, into runs/tbuf_eco_final.png) |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlists, one SPEF at nominal RC and SDCs of every finished level, in build/handoff |
+| `make picture` | the top's layout pictures, runs/tbuf_final.png and runs/tbuf_final_small.png |
 | `make tap-spread` | the top's tap arrivals, spread and AXI clock at SS, TT and FF |
 | `make sim-reads` | the SRAM read count of the workload against the reference model |
-| `make signoff` | every level of release 1.0 to GDS, then the ECO, `signoff run` of each, and the checks above (hours, outside CI) |
+| `make signoff` | every level to GDS, `signoff run` of each, and the checks above (hours, outside CI) |
 | `make ci` | the test command of CI (`.ci/run` calls it) |
 
 ## Layout of the repository
@@ -175,8 +135,8 @@ flow/gds.sh also runs the platform's generate_klayout_tech.py with
 | flow/ | Yosys and OpenROAD scripts, one a stage; SDCs in flow/sdc |
 | signoff/ | sign-off configuration; the limits files are the specification's |
 | scripts/ | the project's own checks |
-| eco/ | release 1.1: the patches of the 1.0 sources, the ECO's scripts and its bench faults |
-| designs/ | the partitions' and the ECO's design files for sign-off |
+| eco/ | release 1.1's ECO: the patches of the 1.0 sources, its scripts and bench faults, outside the build; they run at commit 1411a4f |
+| designs/ | the partitions' design files for sign-off, and release 1.1's ECO's |
 | runs/ | run table and run records |
 
 ## Open items
@@ -200,8 +160,8 @@ signoff/pending with its figure. Beyond those rows:
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - The mutant bar (25 of 30 caught against 26) is open as a tool
-  limitation, at the top of release 1.0 and on the ECO's patched sources,
-  whose draw is the same. The one survivor over the bar, a lane's slot SRAM read enable
+  limitation at the top. Releases 1.0, 1.1 and 1.2 have the same draw and
+  the same survivors, none of them in the RTL that 1.1 and 1.2 changed. The one survivor over the bar, a lane's slot SRAM read enable
   stuck at 1, adds reads whose data nothing uses: simulated beside the
   unchanged design on the same inputs (the bench runs and 10 million random
   cycles with resets, a one-off comparison that is not kept), it changed no
@@ -286,25 +246,32 @@ signoff/pending with its figure. Beyond those rows:
   sign-off reads +3.6 ps (+4.3 ps in 1.0), and `write_timing_model` writes
   the two `axi_clk` arcs of the top in no fixed order; neither was looked
   into further.
-- The ECO (release 1.1, r24): the detailed router reroutes neighbours of
-  the changed nets, 59 besides the ECO's own 38, which took the worst setup
-  path at SS from +11.15 to +10.54 ps and the worst hold, now
-  `clear_color[2]_reg` to `tile_count[6]_reg` in shift and capture at FF,
-  from +4.27 to +3.6 ps. The cone copy reuses a gate of the routed
-  netlist only where the new synthesis has the same structure, so part of
-  the address decode, which the new synthesis builds differently, is
-  copied (3 OR3 gates) beside the old one.
-- The ECO's bench: sign-off takes at most twelve bench runs, so the
-  release 1.1 sequence (held `px_ready`, partial release, resets in mid
-  drain, sweeps of the read against beat 255 and into RESOLVE) runs at the
-  end of the registers run. The patched bench finds its vectors beside its
-  own source file (`` `__FILE__ ``), so a bench compiled by a relative path
-  in one folder and run from another misses them, and fails. No mutant of
-  sign-off's draw falls in the STATUS change, and a bit that falls one edge
-  late passes the bench, which accepts either value at the edge of a
-  change as the interface allows; the bench's two planted faults of the
-  new bit are caught (`make eco-sim-fault`, in CI). test_mode is never 1
-  in the bench, as in release 1.0.
+- The bench: sign-off takes at most twelve bench runs, so the PX_PENDING
+  sequence (held `px_ready`, partial release, resets in mid drain, sweeps
+  of the read against beat 255 and into RESOLVE) runs at the end of the
+  registers run. The bench finds its vectors beside its own source file
+  (`` `__FILE__ ``), so a bench compiled by a relative path in one folder
+  and run from another misses them, and fails. A PX_PENDING that falls one
+  edge late passes the bench, which accepts either value at the edge of a
+  change as the interface allows; its two planted faults of the bit are
+  caught (`make sim-px-fault`, in CI). test_mode is never 1 in the bench.
+- The bench runs without cell delays, so no bench run can show a register
+  torn by a reset near an edge; `make reset-paths` checks the structure
+  that prevents it instead. It traces the netlist from each synchronizer
+  that a reset pin clears and does not evaluate logic, so a path that a
+  constant blocks still fails it. It does not look inside the partitions,
+  which take the top's registered reset, nor for a reset pin used without a
+  synchronizer. The clock generator's restart synchronizer reaches the
+  divider's input through the one-cycle restart pulse, which the check
+  allows: both resets asserted again within that cycle can change the
+  divider's input near an edge, while both domains are in reset, and the
+  next release restarts the divider again. The RTL was left as it is there.
+- An AXI reset that overtakes a write's handshake edge can leave the write
+  taken inside while the port shows no handshake, until the synchronous
+  reset clears the register two edges later; a tile dispatched then copies
+  it (Tomtit-TBUF interface, section Where requests meet). The core side
+  likewise can take a fragment or count a pixel beat after the assertion,
+  and the state is then cleared with the rest of the domain.
 - The four-state simulation on the routed netlists (`make xsim-gates`)
   leaves the reset chain unknown until the bench's unknown `scan_en` goes
   low in cycle 8, since the scan flops then select an unknown input; the

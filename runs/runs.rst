@@ -616,3 +616,16 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - as r24
      - as r24
+   * - r25
+     - tbuf_bank, tbuf_resolve
+     - make signoff from an empty folder at ca3d3f6 (release 1.2 RTL, shift
+       SDCs with the case on the SE pins), stopped in the top's route
+       stage; resolve as r24 (PASS, 28 passed), bank FAIL on slew (46 pins,
+       worst 333.3 ps against 320), its layout moved by the shift hold
+       repair (9 buffers instead of 108)
+     - +17.2 (bank)
+     - 0
+     - +2.3 (bank)
+     - 0
+     - drc clean, 0 router violations
+     - 2,507 um2 cells (bank)

@@ -390,70 +390,49 @@ tree, so the AXI registers are clocked ahead of the core registers. Capture
 is therefore timed with its own SDC, ``tbuf.capture.sdc``.
 
 
-Release 1.1
-===========
-
-Release 1.1 adds STATUS bit 4, PX_PENDING, which tells the driver whether
-any beat of a resolved tile still waits to be transferred on the pixel
-link (Tomtit-TBUF interface, section Registers). The block holds no fragment
-and no pixel only when STATUS reads busy and PX_PENDING both low, so wait
-for both before you gate the shader core's clock or change the test mode.
-Release 1.0 reads the bit as 0.
-
-The change is a functional ECO on the routed top of release 1.0, and the
-partitions are those of release 1.0.
+Releases
+========
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 12 14 74
 
-   * - Item
-     - Release 1.0
-     - Release 1.1
-   * - Ports, pins, pin order, outline
-     - as built
-     - unchanged (sign-off's frozen check)
-   * - STATUS bit 4
-     - reads 0
-     - PX_PENDING
-   * - Clock tree and placement of the 1.0 cells
-     - as built
-     - unchanged, but for the 3 cells of the old read data select
-   * - Cells added
-     - -
-     - 15 (12 of the new cone and 3 repeaters on its longest net), and
-       3 removed
-   * - Nets rerouted
-     - -
-     - 97 (38 that the ECO changed and 59 neighbours that the router
-       moved)
-   * - Setup slack at SS, sign-off
-     - +11.15 ps
-     - +10.54 ps
-   * - Hold slack, sign-off
-     - +4.27 ps
-     - +3.6 ps
-   * - Flat timing, func SS setup and FF hold
-     - +11.2 ps and +2.4 ps
-     - +10.5 ps and +2.4 ps
-   * - Cell area of the top
-     - 2,637.8 um2
-     - 2,639.3 um2
+   * - Release
+     - Run
+     - What changed for you
+   * - 1.0
+     - r23
+     - First release. STATUS bit 4 reads 0.
+   * - 1.1
+     - r24
+     - STATUS bit 4, PX_PENDING, as a functional ECO on the routed 1.0 top.
+       Ports, pins, outline and partitions unchanged.
+   * - 1.2
+     - r26
+     - Built again from the RTL, which holds PX_PENDING. A reset asserted
+       near a clock edge can no longer leave a register partly written.
+       The shift SDCs hold ``scan_en`` on the scan flops' SE pins, so that
+       they time every register behind a clock gate. Ports, pin order and
+       outline are those of 1.0.
 
-The new path runs from the sequencer's credit counter and the egress's
-credit return register, both clocked by ``clk``, to the AXI read data
-register, clocked by ``clk_axi``, as the busy bit's path does. Its setup
-slack is +284.2 ps at SS and its hold slack +64.3 ps at FF (the ECO's own
-check in run r24). The worst paths of the top are those of release 1.0,
-moved by the rerouted neighbours: setup at SS from
-``u_ingress.entry0_data_q[361]_reg`` to ``lane_color[125]_reg``, and hold
-at FF, in the shift and capture modes, from ``clear_color[2]_reg`` to
-``tile_count[6]_reg``. The figures of the table are sign-off's and flat
-timing's in run r24, with release 1.0's from run r23.
+PX_PENDING (STATUS bit 4) tells the driver whether any beat of a resolved
+tile still waits to be transferred on the pixel link (Tomtit-TBUF
+interface, section Registers). The block holds no fragment and no pixel
+only when STATUS reads busy and PX_PENDING both low, so wait for both
+before you gate the shader core's clock or change the test mode.
 
-``make handoff`` writes the views of release 1.1: the top's from the ECO's
-database (build/tbuf_eco) and the partitions' as in release 1.0. With
-``HANDOFF_TOP_DIR=build/tbuf`` it writes those of release 1.0.
+In 1.0 and 1.1 the port block of each reset synchronizer, which the reset
+pin forces without a clock, also gated the accepts inside, so a reset
+asserted just before an edge could tear CLEAR_COLOR, DEPTH_TOL, the read
+data or TILE_COUNT. In 1.2 it drives the handshake outputs alone. A write
+or a beat whose handshake edge comes after the assertion can still be
+taken inside while the port shows no handshake, and is cleared with the
+rest of the domain two edges later (Tomtit-TBUF interface, section Where
+requests meet).
+
+If you time the scan modes yourself, use the SDCs of 1.2: those of 1.0
+and 1.1 held ``scan_en`` on the port, which closes every clock gate in the
+timer and leaves the registers behind the gates untimed in shift.
 
 
 Hand-off views
@@ -502,7 +481,9 @@ spread report at each corner.
        them. From commit d04b1fb a partition's SDC also gives ``clk`` a
        source latency of 0 early and 13 ps late when ``::clock_tree_built``
        is set and ``TBUF_TIMING_VIEW`` is not, the top tree's spread that
-       the flow times its ports with.
+       the flow times its ports with. The shift SDCs hold ``scan_en`` on
+       the scan flops' SE pins rather than on the port, because a clock
+       gate whose test enable is constant passes no edge in OpenSTA.
    * - ``LEVEL.pins.txt``
      - The pin order as built, by ``scripts/pin_order.py``
    * - ``tap_spread_SS.txt``, ``_TT``, ``_FF`` (top only)

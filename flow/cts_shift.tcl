@@ -15,12 +15,9 @@ read_timing_views
 set_dont_use_cells
 set ::clock_tree_built 1
 
-# Read the shift constraints with scan_en held on the port
-# The SDC counts the port delays from the registers' mean clock arrival as it is read. The repair takes
-# that mean with the clock gates closed, over the ungated registers, which gives the outputs the
-# stricter hold reference: over every register the bank's repair put in 9 hold buffers instead of 108,
-# and its routing then left 46 pins over the slew limit (run r25). The port is released after the read,
-# and the SDC's own case on the scan flops' SE pins opens the gates for the repair.
+# The SDC counts the port delays from the registers' mean clock arrival as it is read, so it is read with
+# scan_en held on the port: the mean is then over the ungated registers, the stricter hold reference for
+# the outputs. The port is released after the read, and the SDC's own case on the SE pins opens the gates.
 set_case_analysis 1 [get_ports scan_en]
 read_constraints flow/sdc/$level.shift.sdc
 unset_case_analysis [get_ports scan_en]

@@ -109,6 +109,7 @@ signoff-checks: signoff-build
 	  $(MAKE) scan-sim LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing-shift-fault || status=1; \
 	$(MAKE) ir-partitions || status=1; \
 	$(MAKE) xsim || status=1; \
 	$(MAKE) xsim-gates || status=1; \

@@ -21,9 +21,13 @@ CORE_CLOCK = "clk"
 SETUP_CORNER = "SS"
 HOLD_CORNER = "FF"
 
-# Shift and capture run at 10 ns, where the risk is hold. They are judged on hold at both corners,
-# and their setup is only reported.
-HOLD_MODES = {"shift", "capture"}
+# The checks judged in each mode at each corner, a session each. Shift and capture run at 10 ns,
+# where the risk is hold, so they are judged on hold at both corners; shift is judged on setup at SS
+# as well, and capture's setup at SS is only reported.
+JUDGED_CHECKS = {("func", SETUP_CORNER): ["setup"], ("func", HOLD_CORNER): ["hold"],
+                 ("shift", SETUP_CORNER): ["setup", "hold"], ("shift", HOLD_CORNER): ["hold"],
+                 ("capture", SETUP_CORNER): ["hold"], ("capture", HOLD_CORNER): ["hold"]}
+REPORTED_CHECKS = {("capture", SETUP_CORNER): ["setup"]}
 
 # The partitions have no capture constraints. Their functional ones give the port budgets, because
 # scan_en is low in capture as in func.
@@ -96,14 +100,18 @@ def region(name):
 
 
 class Session:
-    def __init__(self, mode, corner, out_dir):
+    # One judged check of one mode at one corner. Where a mode is judged on two checks at a corner,
+    # the session's name and the keys of its budgets and constraints also name the check.
+    def __init__(self, mode, corner, check, out_dir):
         self.mode = mode
         self.corner = corner
-        self.name = f"{mode}_{corner}"
+        self.check = check
+        split = len(JUDGED_CHECKS[mode, corner]) > 1
+        self.name = f"{mode}_{corner}" + (f"_{check}" if split else "")
+        self.prefix = f"flat_timing.{mode}.{corner}" + (f".{check}" if split else "")
         self.dir = out_dir / self.name
         self.log = self.dir / "sta.log"
-        self.check = "setup" if corner == SETUP_CORNER and mode not in HOLD_MODES else "hold"
-        self.reported = ["setup"] if corner == SETUP_CORNER and mode in HOLD_MODES else []
+        self.reported = list(REPORTED_CHECKS.get((mode, corner), [])) if check == "hold" else []
         self.process = None
         self.handle = None
         self.start = None
@@ -380,7 +388,7 @@ def evaluate(session, arguments, budgets, dev_levels):
         problems.append("check_setup gave no count")
         return result
     result["untimed"] = untimed[0]
-    key = f"flat_timing.{session.mode}.{session.corner}.constraints"
+    key = f"{session.prefix}.constraints"
     if untimed[0]:
         result["failed"][key] = (f"check_setup lists {untimed[0]} untimed endpoints, unclocked registers or "
                                  f"loops, see {session.dir / 'check_setup.rpt'}")
@@ -430,7 +438,7 @@ def evaluate(session, arguments, budgets, dev_levels):
         result["ports"].setdefault((entry["partition"], entry["direction"]), entry)
     result["over"] = {}
     for name in PARTITIONS:
-        key = f"flat_timing.{session.mode}.{session.corner}.budget.{name}"
+        key = f"{session.prefix}.budget.{name}"
         over = [entry for entry in judged if entry["partition"] == name and entry["margin"] < 0]
         result["over"][name] = over
         if not any((name, direction) in result["ports"] for direction in ("input", "output")):
@@ -519,9 +527,9 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
         session = result["session"]
         means = ", ".join(f"{name} {value['early']:.1f} / {value['late']:.1f} ({value['count']})"
                           for name, value in sorted(result["latency"].items()))
-        lines.append(f"  {session.name:10} {means}")
+        lines.append(f"  {session.name:14} {means}")
         for clock, pin, place in result.get("references", []):
-            lines.append(f"  {'':10} port delays of {clock} count from {pin} ({place})")
+            lines.append(f"  {'':14} port delays of {clock} count from {pin} ({place})")
     lines.append("")
 
     # Clock trees
@@ -531,23 +539,23 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
             continue
         session = result["session"]
         for clock, (count, mean, low, high) in sorted(result["trees"].items()):
-            lines.append(f"  {session.name:10} {clock:8} {count:6} registers  mean {mean:7.1f}  min {low:7.1f}  "
+            lines.append(f"  {session.name:14} {clock:8} {count:6} registers  mean {mean:7.1f}  min {low:7.1f}  "
                          f"max {high:7.1f}  skew {high - low:6.1f}")
         if "clk" in result["trees"] and "clk_axi" in result["trees"]:
-            lines.append(f"  {'':10} clk_axi mean less clk mean: "
+            lines.append(f"  {'':14} clk_axi mean less clk mean: "
                          f"{result['trees']['clk_axi'][1] - result['trees']['clk'][1]:.1f}")
         taps = {tap: value for tap, value in result["taps"].items() if value != "missing"}
         if taps:
             values = [float(value) for value in taps.values()]
-            lines.append(f"  {'':10} taps " + ", ".join(f"{tap} {float(value):.1f}" for tap, value in taps.items()))
-            lines.append(f"  {'':10} tap spread {max(values) - min(values):.1f}")
+            lines.append(f"  {'':14} taps " + ", ".join(f"{tap} {float(value):.1f}" for tap, value in taps.items()))
+            lines.append(f"  {'':14} tap spread {max(values) - min(values):.1f}")
     lines.append("")
 
     # Groups
     lines.append("Worst path of each group across a boundary (ps). Each partition's share of the path counts its")
     lines.append("register and the uncertainty, from its mean clock arrival, against the largest (setup) or")
     lines.append("smallest (hold) share that its port delays leave it.")
-    lines.append(f"  {'session':10} {'from':9} {'to':9} {'slack':>9}  partition share")
+    lines.append(f"  {'session':14} {'from':9} {'to':9} {'slack':>9}  partition share")
     for result in results:
         for group in result.get("groups", []):
             session = result["session"]
@@ -560,15 +568,15 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
                     shares.append(f"{name} {used:.1f} (max {limit:.1f})")
                 else:
                     shares.append(f"{name} {used:.1f} (min {share[direction, 'min']:.1f})")
-            lines.append(f"  {session.name:10} {group['from']:9} {group['to']:9} {group['slack']:9.1f}  "
+            lines.append(f"  {session.name:14} {group['from']:9} {group['to']:9} {group['slack']:9.1f}  "
                          f"{'; '.join(shares)}")
-            lines.append(f"  {'':10} {group['start']} -> {group['end']}")
+            lines.append(f"  {'':14} {group['start']} -> {group['end']}")
     lines.append("")
 
     # Ports
     lines.append("Port budgets, worst port of each partition side (ps; the share the partition takes, its limit,")
     lines.append("and the margin to it)")
-    lines.append(f"  {'session':10} {'partition':10} {'side':7} {'share':>9} {'limit':>9} {'margin':>9}  port")
+    lines.append(f"  {'session':14} {'partition':10} {'side':7} {'share':>9} {'limit':>9} {'margin':>9}  port")
     for result in results:
         session = result["session"]
         for name in PARTITIONS:
@@ -578,7 +586,7 @@ def format_summary(results, arguments, sources, budgets, dev_levels):
                     continue
                 over = len({item["port"] for item in result["over"][name] if item["direction"] == direction})
                 note = f"  ({over} over)" if over else ""
-                lines.append(f"  {session.name:10} {name:10} {direction:7} {entry['share']:9.1f} "
+                lines.append(f"  {session.name:14} {name:10} {direction:7} {entry['share']:9.1f} "
                              f"{entry['limit']:9.1f} {entry['margin']:9.1f}  {entry['port']}{note}")
     lines.append("")
 
@@ -655,7 +663,8 @@ def main():
         return 2
 
     # Run one session per mode and corner
-    sessions = [Session(mode, corner, arguments.out) for mode in arguments.mode for corner in arguments.corner]
+    sessions = [Session(mode, corner, check, arguments.out) for mode in arguments.mode for corner in arguments.corner
+                for check in JUDGED_CHECKS[mode, corner]]
     run_sessions(sessions, arguments, inputs)
 
     results = []

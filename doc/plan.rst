@@ -1227,15 +1227,13 @@ Throughput does not change with SLOTS. At every level SLVT is at most 28% of
 the cells and hold buffers are under 10% of the cell area.
 
 
-Release 1.1: PX_PENDING
-=======================
+PX_PENDING
+==========
 
-Release 1.1 adds STATUS bit 4, PX_PENDING, which is high while a beat of a
-resolved tile has not yet been transferred on the pixel link (Tomtit-TBUF
-interface, section Registers). It is made as a functional ECO on the routed
-top of release 1.0. The partitions, the 1.0 RTL and the flow scripts do not
-change, so ``make signoff`` still builds release 1.0 exactly and then the
-ECO on its final top database.
+STATUS bit 4, PX_PENDING, is high while a beat of a resolved tile has not
+yet been transferred on the pixel link (Tomtit-TBUF interface, section
+Registers). The sequencer computes it (``px_pending`` of tbuf_sequencer), and
+the register block loads it into the AXI read data register on a STATUS read.
 
 Logic
 -----
@@ -1255,71 +1253,23 @@ the edge that enters RESOLVE. When the handshake of the last beat happens
 at edge h, ``credit_return`` is high and the count is nine from h on, so the
 bit falls at h. Both terms come from existing registers in the ``clk``
 domain, like busy and the state, and reach the AXI read data register on the
-same kind of path, timed against ``clk_axi``. No register is added, so the
-scan chains do not change.
+same kind of path, timed against ``clk_axi``. The bit needs no register of
+its own: it is loaded only into bit 4 of the AXI read data register
+(``s_axi_rdata[4]_reg``) on a STATUS read.
 
-The only register whose next state changes is bit 4 of the AXI read data
-register (``s_axi_rdata[4]_reg``), which loads STATUS on a read.
-
-The ECO
--------
-
-The ECO (``make eco``) starts from build/tbuf/final.odb and writes
-build/tbuf_eco:
-
-#. The patched sources (eco/rtl.patch, and eco/bench.patch for the bench
-   and the reference model) are applied to a copy of the 1.0 sources, and the
-   patched top is synthesized with the 1.0 script and settings.
-#. eco/cone_patch.py takes the fan-in cone of each changed register from the
-   new synthesis, down to registers, ports and partition pins, whose names
-   match. A gate of the cone whose structure over those leaves equals a gate
-   of the 1.0 synthesis that still stands in the routed netlist is not
-   copied, and the cone reads that gate's net instead.
-#. eco/eco_patch.tcl applies the edits at the fast corner, removes the cells
-   that the change leaves without loads, places each new cell at the middle
-   of its pins on the nearest free row and legalizes the new cells alone,
-   with every start cell locked and the fill cleared only beside the new
-   cells. Slew and capacitance are repaired on the new nets alone, on the
-   placement estimate with 30% margin, with every other net marked
-   dont_touch for the repair. Each changed endpoint that misses hold by the
-   estimate, with 10 ps over the flow's 5 ps margin, gets HB4 delay cells
-   in front of its pin.
-   The changed nets are routed globally with the incremental router.
-#. The flow's own ECO routing session (flow/eco_route.tcl) routes in detail
-   and extracts, and eco/eco_check.tcl times each changed endpoint and the
-   slew of each changed net once extracted, at SS and at FF in a session
-   each. The stage fails if any of them misses.
-#. The layout is streamed with the partitions' and the cells' GDS.
-
-Size of the patch
+Release 1.1's ECO
 -----------------
 
-The cone of the new synthesis, read on the 1.0 databases before any routed
-ECO run, gave 12 cells to add and 3 to remove, and about 35 changed nets.
-The first routed trial (on the databases of release 1.0, run r23) added
-two things to the estimate. The new cone's longest net, 220 um from the
-credit compare in the east of the channel to the STATUS select in the west,
-needs repeaters, and the detailed router moves neighbours of the changed
-nets: that trial rerouted 102 nets. The goals of the ECO's sign-off are set
-from this estimate:
+Release 1.1 made this change as a functional ECO on the routed top of
+release 1.0, with the partitions and the rest of the 1.0 sources unchanged.
+Its patches of the sources, scripts and bench faults stay in eco/, outside
+the build, and run at commit 1411a4f (``make eco``, then its own sign-off).
+There the ECO synthesizes the patched top, copies the fan-in cone of each
+changed register into the routed database (eco/cone_patch.py), reusing the
+gates that still stand in it, places and legalizes the new cells alone with
+every other cell locked, routes the changed nets, and times each changed
+endpoint and net at SS and FF once extracted. Its goals were at most 20
+cells added, 10 removed and 150 nets rerouted.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 30 36
-
-   * - Figure
-     - Estimate
-     - Goal in the ECO's sign-off
-   * - Cells added
-     - 12, with up to 4 repeaters and 2 delay cells
-     - at most 20
-   * - Cells removed
-     - 3 (the old bit 4 select of the read data)
-     - at most 10
-   * - Nets rerouted
-     - about 40 changed, and about as many again moved by the router
-     - at most 150
-
-The new cone reuses nine signals of the routed netlist (the read enable and
-part of the address decode); the other gates of the address decode come out
-of the new synthesis in another structure and are copied.
+The build now synthesizes PX_PENDING with the rest of the RTL, and
+``make signoff`` lays it out with every other cell.

@@ -130,9 +130,20 @@ $(FLOW_DIR)/7_eco_slew2.odb: $(FLOW_DIR)/7_eco_slew.odb
 # found lane_depth[168]_reg/QN to u_egress.entry[379]_reg/SI 3.3 ps short of hold at SS and 0.2 ps at
 # FF (run r14 trial). Hold repair alone mended that pin only on its estimate, so each pin under the
 # margin first gets a buffer of its own (holdpins). With nothing to repair it changes no cell.
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_slew2.odb
-	$(call run_stage,7_eco_hold,TIMING_CORNERS=FF ECO_INPUT=7_eco_slew2 ECO_STEPS="holdpins hold hook" \
-		flow/eco.sh)
+$(FLOW_DIR)/7_eco_hold.odb: $(FLOW_DIR)/7_eco_slew2.odb
+	$(call run_stage,7_eco_hold,TIMING_CORNERS=FF ECO_INPUT=7_eco_slew2 ECO_OUTPUT=7_eco_hold \
+		ECO_STEPS="holdpins hold hook" flow/eco.sh)
+
+# The slow sessions' leaf splits can leave a split leaf early, after the tap-balance stage has bounded
+# the early leaves: in run r26 two such leaves of the ingress came at 457.6 ps at SS against the latest
+# register's 559.1, and flat timing read 101.5 ps of clk skew. A last stage holds such leaves back by
+# threshold voltage, without placing or routing, and times every mode at both corners after it.
+LEAF_SKEW_MODES := $(foreach corner,SS FF,$(foreach mode,func shift capture,$(mode):$(corner)))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_hold.odb flow/$(LEVEL)/leaf_skew.tcl flow/$(LEVEL)/leaf_skew_check.tcl
+	$(call run_stage,7_leaf_skew,TIMING_CORNERS=SS LEAF_SKEW_INPUT=7_eco_hold $(OPENROAD) flow/$(LEVEL)/leaf_skew.tcl)
+	$(foreach check,$(filter-out func:SS,$(LEAF_SKEW_MODES)),$(call run_stage,7_leaf_skew_$(subst :,_,$(check)),\
+		SDC_FILE=flow/sdc/$(LEVEL).$(firstword $(subst :, ,$(check))).sdc TIMING_CORNERS=$(lastword $(subst :, ,$(check))) \
+		$(OPENROAD) flow/$(LEVEL)/leaf_skew_check.tcl))
 else
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco.sh flow/eco_vt.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,7_eco,flow/eco.sh)

@@ -138,12 +138,14 @@ $(FLOW_DIR)/7_eco_hold.odb: $(FLOW_DIR)/7_eco_slew2.odb
 # the early leaves: in run r26 two such leaves of the ingress came at 457.6 ps at SS against the latest
 # register's 559.1, and flat timing read 101.5 ps of clk skew. A last stage holds such leaves back by
 # threshold voltage, without placing or routing, and times every mode at both corners after it.
-LEAF_SKEW_MODES := $(foreach corner,SS FF,$(foreach mode,func shift capture,$(mode):$(corner)))
+LEAF_SKEW_CHECK = SDC_FILE=flow/sdc/$(LEVEL).$(1).sdc TIMING_CORNERS=$(2) $(OPENROAD) flow/$(LEVEL)/leaf_skew_check.tcl
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_eco_hold.odb flow/$(LEVEL)/leaf_skew.tcl flow/$(LEVEL)/leaf_skew_check.tcl
 	$(call run_stage,7_leaf_skew,TIMING_CORNERS=SS LEAF_SKEW_INPUT=7_eco_hold $(OPENROAD) flow/$(LEVEL)/leaf_skew.tcl)
-	$(foreach check,$(filter-out func:SS,$(LEAF_SKEW_MODES)),$(call run_stage,7_leaf_skew_$(subst :,_,$(check)),\
-		SDC_FILE=flow/sdc/$(LEVEL).$(firstword $(subst :, ,$(check))).sdc TIMING_CORNERS=$(lastword $(subst :, ,$(check))) \
-		$(OPENROAD) flow/$(LEVEL)/leaf_skew_check.tcl))
+	$(call run_stage,7_leaf_skew_shift_SS,$(call LEAF_SKEW_CHECK,shift,SS))
+	$(call run_stage,7_leaf_skew_capture_SS,$(call LEAF_SKEW_CHECK,capture,SS))
+	$(call run_stage,7_leaf_skew_func_FF,$(call LEAF_SKEW_CHECK,func,FF))
+	$(call run_stage,7_leaf_skew_shift_FF,$(call LEAF_SKEW_CHECK,shift,FF))
+	$(call run_stage,7_leaf_skew_capture_FF,$(call LEAF_SKEW_CHECK,capture,FF))
 else
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco.sh flow/eco_vt.tcl $(FLOW_LATE) $(SDC_FILE) $(FLOW_COMMON)
 	$(call run_stage,7_eco,flow/eco.sh)

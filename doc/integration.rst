@@ -37,7 +37,7 @@ The instance
 
 The outlines are those of the hand-off LEFs of the existing databases.
 
-The hand-off LEFs of release 1.0 (run r23, ``make handoff``) give the
+The hand-off LEFs of release 1.2 (run r26, ``make handoff``) give the
 outlines as SIZE 323.298 BY 165.78 (``tbuf``), 136.998 BY 69.12
 (``tbuf_bank``) and 39.042 BY 142.56 (``tbuf_resolve``).
 
@@ -124,11 +124,11 @@ memory write path must be clocked from the same clock tree as ``clk``. The
 fragment and pixel budgets count from the mean arrival at the block's port
 registers, so you must balance your own tree to that arrival.
 
-In run r23 (``make tap-spread``) the top's own core registers see ``clk``
-at 509.9 ps on average at SS (468.0 to 562.7 ps, a spread of 94.7 ps), at
-373.3 ps at TT (345.4 to 414.5 ps) and at 294.3 ps at FF (273.0 to 328.4
-ps, 55.4 ps). Flat timing of the three levels puts every register of
-``clk`` within 94.7 ps at SS and 59.8 ps at FF, the latest 562.7 ps after
+In run r26 (``make tap-spread``) the top's own core registers see ``clk``
+at 510.5 ps on average at SS (462.3 to 559.1 ps, a spread of 96.8 ps), at
+374.5 ps at TT (343.9 to 417.0 ps) and at 297.1 ps at FF (275.9 to 336.5
+ps, 60.6 ps). Flat timing of the three levels puts every register of
+``clk`` within 96.8 ps at SS and 66.2 ps at FF, the latest 559.1 ps after
 the pin at SS.
 
 ``clk_axi`` is ``clk`` divided by two inside the block, and it leaves the
@@ -139,10 +139,10 @@ your side of the budget. The block brings the ``axi_clk`` edge out at about
 the mean arrival of ``clk_axi`` at its AXI registers, which is what lets the
 hold budget be 0.
 
-In run r23 the ``axi_clk`` pin sees the edge 18.6 ps after the AXI
-registers' mean arrival at SS (508.1 against 489.5 ps), 10.8 ps after it at
-TT (369.9 against 359.1 ps) and 6.5 ps after it at FF (290.6 against
-284.0 ps).
+In run r26 the ``axi_clk`` pin sees the edge 23.7 ps after the AXI
+registers' mean arrival at SS (502.3 against 478.6 ps), 14.6 ps after it at
+TT (362.9 against 348.3 ps) and 9.6 ps after it at FF (283.1 against
+273.4 ps).
 
 Every rising edge of ``axi_clk`` follows a rising edge of ``clk``, and the
 paths between the two clocks are timed as single-cycle paths of ``clk``. The
@@ -250,12 +250,13 @@ hand their ports to the top with 30% of the period each (333 ps in func), so
 that the top's wire between two partitions gets 445 ps. You need those
 budgets only if you time a partition on its own views.
 
-In run r23 sign-off met setup and hold at every port in func, shift and
-capture at SS, TT and FF (worst setup slack of the top +11.2 ps, worst hold
-slack +4.3 ps, partitions timed by their views). Flat timing of the three
-netlists keeps every partition's setup and hold share in every mode at SS
-and FF, the closest with 8.2 ps to spare in setup (resolve's
-``line_valid[2]`` at SS) and 6.5 ps in hold (resolve's ``line_data[746]``
+In run r26 sign-off met setup and hold at every port in func, shift and
+capture at SS, TT and FF (worst setup slack of the top +12.6 ps, worst hold
+slack +2.1 ps, partitions timed by their views). Flat timing of the three
+netlists judges every partition's setup share at SS in func and shift, and
+its hold share at FF in every mode and at SS in shift and capture; in r26
+it kept every share, the closest with 9.4 ps to spare in setup (resolve's
+``line_valid[2]`` at SS) and 6.4 ps in hold (resolve's ``line_data[746]``
 at FF).
 
 
@@ -316,13 +317,13 @@ sign-off drop figures below rest on that model.
      - Static drop, VDD / VSS (sign-off)
    * - ``tbuf_bank``
      - 83.66 mW
-     - 0.36% / 0.36% against 0.5% (run r23, signed off)
+     - 0.36% / 0.36% against 0.5% (run r26, signed off)
    * - ``tbuf_resolve``
      - 4.74 mW
-     - 0.26% / 0.21% against 0.5% (run r23, signed off)
+     - 0.26% / 0.21% against 0.5% (run r26, signed off)
    * - ``tbuf``
-     - 344.06 mW with the partitions counted at their own runs' power
-     - 5.05% / 4.67% against 2.5% (run r23): sign-off hangs each partition's
+     - 344.12 mW with the partitions counted at their own runs' power
+     - 5.05% / 4.67% against 2.5% (run r26): sign-off hangs each partition's
        whole current on one point of each of its straps, a limitation of the
        tool that is an open item; ``make ir-partitions``, with the current
        spread over the via landings on the partitions' pins, reads 1.18% VDD and 2.07% VSS at
@@ -346,13 +347,13 @@ restart synchronizer, and the divider itself.
      - Length
    * - 0 to 7
      - bank k on chains 2k and 2k + 1
-     - 1,361 flops each (``make scan-sim LEVEL=tbuf``, run r23)
+     - 1,361 flops each (``make scan-sim LEVEL=tbuf``, run r26)
    * - 8 and 9
      - resolve
-     - 1,387 flops each (run r23)
+     - 1,387 flops each (run r26)
    * - 10 and 11
      - the top's own logic
-     - 1,654 flops each (run r23)
+     - 1,654 flops each (run r26)
 
 .. list-table::
    :header-rows: 1
@@ -517,16 +518,12 @@ arcs related to itself. Time the AXI interface with the netlist, the SPEF and
 Open items
 ==========
 
-Release 1.1 is run r24, a ``make signoff`` from an empty build folder
-that rebuilt release 1.0 equal to run r23 and then made the ECO (its checkout moved on from commit 3401b76 to
-f346658 before the ECO stage began), followed by ``make tap-spread`` and
-``make handoff``; runs/r24_release_make.rst records it. The figures of
-this note that name run r23 are release 1.0's, which r24 repeats, and the
-section Release 1.1 gives what the ECO changed. Both partitions
-are signed off (SIGNOFF PASS). Neither top is signed off: the 1.0 top and
-the ECO give SIGNOFF OPEN on the same two rows that signoff/pending holds
-as limitations of the sign-off tool. Every project check passes on both
-tops, flat timing included. Open at r24:
+Release 1.2 is run r26, a ``make signoff`` from an empty build folder,
+followed by ``make tap-spread`` and ``make handoff``;
+runs/r26_release_make.rst records it. Both partitions are signed off
+(SIGNOFF PASS). The top is not signed off: it gives SIGNOFF OPEN on the
+two rows that signoff/pending holds as limitations of the sign-off tool.
+Every project check passes on it, flat timing included. Open at r26:
 
 - Sign-off's static drop at the top, 5.05% VDD / 4.67% VSS against 2.5%, a
   limitation of the tool's attachment of the partitions' current; at the
@@ -537,8 +534,11 @@ tops, flat timing included. Open at r24:
   argument).
 - Each partition times its inputs as driven by a BUFx2 at the pin, and its
   timing views give the top a setup and hold constraint that does not
-  depend on the slew, and no slew limit. The top keeps the slew at every
-  partition input pin under 150 ps at SS (a timing session of r23's top,
-  outside the repository, read none over 150 ps and 28 over 120 ps), and
-  flat timing judges the result. If you time a partition on its own views,
-  keep the slew at its input pins under 150 ps.
+  depend on the slew, and no slew limit. The top's slow ECO sessions bound
+  the slew at every partition input pin at 150 ps at SS; the later
+  sessions do not look at it, and a timing session of r26's final top at
+  SS (outside the repository) read two pins over 150 ps, the worst
+  ``u_bank0/rsv_addr[6]`` at 150.4 ps, and 30 over 120 ps. Flat timing,
+  which times the partitions' netlists with those slews, passes. If you
+  time a partition on its own views, keep the slew at its input pins under
+  150 ps.

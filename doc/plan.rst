@@ -869,6 +869,18 @@ so narrows the lead that the fragment inputs' hold relies on (33 ingress
 leaves in trial 4 of r15, whose tree ended at 593.8 ps), so a change that
 moves the late end must be judged with it.
 
+The slow ECO sessions after the tap balance split clock leaves whose
+registers see a slow edge, and a split leaf drives fewer registers and
+comes earlier. A last stage on the routed top (``flow/tbuf/leaf_skew.tcl``,
+after the hold session) therefore takes each leaf whose earliest register
+lies more than the skew limit less 3 ps before the latest register of
+``clk`` one threshold voltage slower again, up the same chain, without
+placing or routing, and then times every mode at SS and FF in a session
+each. In run r26 two split ingress leaves came at 457.6 ps against the
+latest register's 559.1 ps (101.5 ps of skew); one swap each brought them
+to 469.2 and 470.8 ps, and the skew to 96.8 ps, with the worst slacks
+unchanged.
+
 Where the early leaves are already at RVT, the slowest, the late end must
 come in instead. After the early-leaf step the stage takes each leaf whose
 latest register lies more than the skew limit less 6 ps after the earliest

@@ -629,3 +629,18 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,507 um2 cells (bank)
+   * - r26
+     - tbuf_bank, tbuf_resolve, tbuf
+     - release 1.2: make signoff from an empty folder at c69686a, resumed
+       after a stop from the top's last finished ECO session at 6800255,
+       checkout moved on to 59d197f and 438040e (the leaf-skew stage,
+       after flat timing read 101.5 ps of clk skew); sign-off: bank PASS
+       (29 passed), resolve PASS (27), top OPEN (27 passed; open only the
+       tool rows ir and mutants); every project check passes, flat timing
+       with clk skew 96.8 / 66.2 ps
+     - +12.6 (top), +13.2 (bank), +14.6 (resolve)
+     - 0
+     - +2.1 (top, SS), +2.4 (bank), +5.5 (resolve)
+     - 0
+     - drc clean, 0 router violations
+     - 2,636 um2 cells (top)

@@ -2,19 +2,19 @@ name,figure,value
 tbuf,bench_fragments_per_cycle,8
 tbuf,bench_holdoff_cycles,260
 tbuf,bench_resolve_cycles,256
-tbuf,cell_area_um2,2637.77
+tbuf,cell_area_um2,2635.98
 tbuf,core_area_um2,53069.3
 tbuf,die_area_um2,53596.3
 tbuf,excepted_endpoints,36
 tbuf,exceptions,12
-tbuf,hold_slack_ns,0.004268
+tbuf,hold_slack_ns,0.00207
 tbuf,max_delays_ns,11.111
 tbuf,period_ns,1.111
-tbuf,power_mw,344.063
-tbuf,setup_slack_ns,0.01115
-tbuf,synth_cells,10275
-tbuf,timed_endpoints,25158
-tbuf,wire_length_um,256198
+tbuf,power_mw,344.122
+tbuf,setup_slack_ns,0.012588
+tbuf,synth_cells,10285
+tbuf,timed_endpoints,25170
+tbuf,wire_length_um,255475
 tbuf_bank,bench_fragments_per_cycle,8
 tbuf_bank,bench_holdoff_cycles,260
 tbuf_bank,bench_resolve_cycles,256
@@ -28,7 +28,7 @@ tbuf_bank,period_ns,1.111
 tbuf_bank,power_mw,83.6604
 tbuf_bank,setup_slack_ns,0.01321
 tbuf_bank,synth_cells,14315
-tbuf_bank,timed_endpoints,12964
+tbuf_bank,timed_endpoints,12999
 tbuf_bank,wire_length_um,142191
 tbuf_eco,bench_fragments_per_cycle,8
 tbuf_eco,bench_holdoff_cycles,260
@@ -59,5 +59,5 @@ tbuf_resolve,period_ns,1.111
 tbuf_resolve,power_mw,4.74485
 tbuf_resolve,setup_slack_ns,0.014561
 tbuf_resolve,synth_cells,15814
-tbuf_resolve,timed_endpoints,11386
+tbuf_resolve,timed_endpoints,11400
 tbuf_resolve,wire_length_um,83735.6

@@ -644,3 +644,14 @@ modes. runs/signoff.csv holds every figure of the sign-off runs, written by
      - 0
      - drc clean, 0 router violations
      - 2,636 um2 cells (top)
+   * - r26 release bars
+     - all
+     - signoff run --release on r26's final levels: bank PASS (30 passed),
+       resolve PASS (28), top FAIL on its two tool rows (ir, mutants; 28
+       passed); release 1.2 made with those two rows open
+     - as r26
+     - as r26
+     - as r26
+     - 0
+     - as r26
+     - as r26

@@ -8,26 +8,36 @@ path. An AXI4-Lite port holds the clear color, the depth tolerance and the
 status. The top level `tbuf` contains four hardened `tbuf_bank` partitions
 (two lanes of five 128 x 64 SRAMs each) and one `tbuf_resolve`.
 
-[![tbuf of release 1.2 as routed in run r25, four banks around the resolve column, the channel between the bank rows and the logic strip along the south edge](runs/tbuf_final_small.png)](runs/tbuf_final.png)
+[![tbuf of release 1.2 as routed in run r26, four banks around the resolve column, the channel between the bank rows and the logic strip along the south edge](runs/tbuf_final_small.png)](runs/tbuf_final.png)
 
-*The top of release 1.2 as routed in run r25 (323.3 x 165.8 um), drawn by
-`make picture` with the M8 and M9 supply mesh hidden and the metals below
-it dimmed. The four `tbuf_bank` partitions (`u_bank0` to `u_bank3`, white
-frames) each hold a row of ten slot SRAMs (orange), and `u_resolve` is the
-column between them. The top's own logic (blue) fills the channel between
-the bank rows and the strip along the south edge. The clock H-tree (yellow)
-starts at the `clk` pin in the middle of the south edge. Its trunk runs
-along the strip to the taps of resolve and the logic, and from the bar one
-wire rises to the channel and runs west and east along it to the taps of
-the bank pairs. The tree's wires on M6 and M7 are drawn wide, and its lower
-wires, delay pads and leaf buffers' nets thin. Below the south edge are the
-fragment pins (green), `clk` and the pixel pins (magenta).*
+*The top of release 1.2 as routed in run r26 (323.3 x 165.8 um), drawn by
+`make picture` at commit 438040e, with the M8 and M9 supply mesh hidden and
+the metals below it dimmed. The four `tbuf_bank` partitions (`u_bank0` to
+`u_bank3`, white frames) each hold a row of ten slot SRAMs (orange), and
+`u_resolve` is the column between them. The top's own logic (blue) fills
+the channel between the bank rows and the strip along the south edge. The
+clock H-tree (yellow) starts at the `clk` pin in the middle of the south
+edge. Its trunk runs along the strip to the taps of resolve and the logic,
+and from the bar one wire rises to the channel and runs west and east along
+it to the taps of the bank pairs. The tree's wires on M6 and M7 are drawn
+wide, and its lower wires, delay pads and leaf buffers' nets thin. Below
+the south edge are the fragment pins (green), `clk` and the pixel pins
+(magenta). runs/tbuf_eco_final.png shows release 1.1 (run r24), with the
+cells of its ECO.*
 
 ## Status
 
-Release 1.2 is run r25 (runs/r25_release_make.rst): one uninterrupted
-`make signoff` from an empty build folder in a fresh clone, at commit
-ca3d3f6. «CHECKOUT MOVES»
+Release 1.2 is run r26 (runs/r26_release_make.rst), a `make signoff` from
+an empty build folder in a fresh clone. It started at commit c69686a; the
+end of a working session stopped it in the top's ECO sessions, and it was
+resumed on the same build folder from the last finished stage in a fresh
+clone of 6800255, whose changes touch no stage's input but a comment. Its
+checkout was moved on to 59d197f (flat timing, documents) before sign-off,
+and to 438040e (the leaf-skew stage) after flat timing had found the
+`clk` skew 1.5 ps over its limit; that stage then ran on the build's
+database, and the top was signed off and checked again. The build is that
+of commit 438040e; the commits after it change documents, run records and
+sign-off's recorded figures alone.
 
 Release 1.2 is built from the RTL. It holds STATUS bit 4, PX_PENDING, which
 release 1.1 added as an ECO on the routed 1.0 top, and it mends two faults
@@ -49,25 +59,66 @@ of the earlier releases:
 
 The hold-buffer share of check_final now counts the buffers that the top's
 last ECO session puts ahead of single register pins (`eco_hold_pin_<N>`),
-which it had left out.
+which it had left out: 61 of them in r26, in a share of 8.64%. Flat timing
+judges shift at SS on setup and on hold, and at FF on hold.
 
-«VERDICT LIST»
+- Signed off: `tbuf_bank` and `tbuf_resolve` (SIGNOFF PASS).
+- Not signed off: the top, `tbuf`. It gives SIGNOFF OPEN: every check passes
+  but the two rows that signoff/pending holds as limitations of the
+  `signoff` command, the static drop (5.05% VDD / 4.67% VSS against 2.5%)
+  and the mutant bar (25 of 30 caught against 26), as for the tops of
+  releases 1.0 and 1.1. `signoff run --release`, which leaves nothing open,
+  passes both partitions (30 and 28 checks) and fails the top on those two
+  rows alone (SIGNOFF FAIL, 28 checks passed), as it failed the tops of 1.0
+  and 1.1. Each tool row has a stand-in check of the project's own, which
+  passes (see Open items).
+- The project's own checks all pass on r26: flat timing of the three
+  levels in func, shift and capture at SS and FF (every partition budget
+  kept), check_final at every level, the scan shift simulation of all
+  twelve chains, `make ir-partitions`, the four-state reset simulation on
+  the RTL and on the routed netlists, `make reset-paths` on the routed top,
+  `make check-untimed` on every level's final database, and the planted
+  faults of check_final's ECO hold buffers and of flat timing's shift
+  setup.
 
 | level | sign-off verdict | misses | run |
 |---|---|---|---|
-«VERDICT TABLE»
+| tbuf_resolve | SIGNOFF PASS (27 checks passed) | none | r26 |
+| tbuf_bank | SIGNOFF PASS (29 checks passed) | none | r26 |
+| tbuf | SIGNOFF OPEN (27 checks passed), not signed off | static drop 5.05% / 4.67% (limit 2.5%) and mutants 25 of 30 (bar 26), both tool limitations (pending; stand-ins under Open items) | r26 |
 
-The targets:
+The targets, for release 1.2:
 
 | target | specification | measured | run |
 |---|---|---|---|
-«TARGET TABLE»
+| fragments a cycle, conflict-free quads | 8.0 | 8.000 | sign-off's bench, r26 |
+| resolve cycles a tile, px_ready high | at most 256 | 256 | sign-off's bench, r26 |
+| setup slack at SS, extracted, 5% OCV | 0 or better | resolve +14.6 ps, bank +13.2 ps, top +12.6 ps | r26 |
+| hold slack, extracted, every mode, SS and FF | 0 or better | resolve +5.5 ps, bank +2.4 ps, top +2.1 ps at SS, +4.4 ps at FF; in shift, where every gated register is now timed, the same | r26 |
+| clock-pin slew at TT | at most 60 ps | met at every level | r26 |
+| partition insertion from the clk pin, SS, extracted | one common insertion | bank 303.1 ps, resolve 303.8 ps | r26 |
+| clock insertion, flat, SS | at most 595 ps (714 ps for clk_axi) | 559.1 ps (clk_axi 482.0 ps) | r26 |
+| clock skew, flat, SS and FF | at most 100 ps | 96.8 ps at SS, 66.2 ps at FF; clk_axi 7.5 and 5.5 ps | r26 |
+| H-tree tap spread, SS and FF | at most 20 ps | 13.7 and 12.3 ps in flat timing | r26 |
+| partition port budgets, flat | each share kept | every setup and hold share kept in every mode (closest: 9.4 ps to spare in setup at SS, resolve's `line_valid[2]`; 6.4 ps in hold at FF, resolve's `line_data[746]`) | r26 |
+| static drop | top 2.5%, partitions 0.5% | top 5.05% VDD / 4.67% VSS by sign-off (a tool limitation), 1.18% VDD / 2.07% VSS at the partitions' pins by `make ir-partitions`; the partitions' own checks pass | r26 |
+| utilization | bank 54%, resolve 50% | 57.8%, 53.5% after tree and hold repair (each within its band of 5 points) | r26 |
+| SLVT share | at most 28% of cells | bank 0.1%, resolve 0.0%, top 1.6% | r26 |
+| hold buffers | under 10% of cell area | bank 9.66%, resolve 4.57%, top 8.64% (with the 61 `eco_hold_pin` buffers) | r26 |
+| SRAMs | 32 at the planned four slots | 40 at SLOTS 5 as built | r26 |
+| scan chains | twelve, flushed | every bit of all twelve chains arrives (`make scan-sim`) | r26 |
+| lines and branches covered | 90% | 99.3% of lines, 99.4% of branches at the top | sign-off coverage, r26 |
+| mutants caught (sign-off) | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 at the top (a tool limitation, pending) | r26 |
 
-Every figure of the tables comes from r25, whose build is that of commit
-«BUILD COMMIT»; runs/signoff.csv holds sign-off's own. Release 1.1 was run
-r24 (runs/r24_release_make.rst), and its ECO's scripts and patches stay in
-eco/ and signoff/tbuf_eco.toml, outside the build and CI: they run at
-commit 1411a4f (`make eco`, `make eco-signoff`, `make eco-checks` there).
+Every figure of the tables comes from r26; runs/signoff.csv holds
+sign-off's own. Release 1.1 was run r24 (runs/r24_release_make.rst), and
+its ECO's scripts and patches stay in eco/ and signoff/tbuf_eco.toml,
+outside the build and CI: they run at commit 1411a4f (`make eco`,
+`make eco-signoff`, `make eco-checks` there).
+
+The release is made with the top's two tool rows open: each is a
+limitation of the `signoff` command, which the project neither changes nor
+works round, and the top is not signed off until the command can judge it.
 
 RTL freeze: the RTL was frozen at commit d144c56. Commit bca22ee changed it
 for the reset fault above and took in the PX_PENDING patch of release 1.1;
@@ -114,7 +165,7 @@ flow/gds.sh also runs the platform's generate_klayout_tech.py with
 | `make check-final LEVEL=tbuf` | SLVT share, hold-buffer area, utilization, channels and pin order of a final database (`make check-final-fault`, `make check-final-eco-hold-fault`: planted faults of its hold-buffer share) |
 | `make reset-paths` | where the asynchronous assertion of the reset pins reaches in the synthesized top (`RESET_NETLIST=build/tbuf/final.v`: in the routed one; `make reset-paths-fault`: its planted fault) |
 | `make check-untimed` | counts the register data pins that the committed SDC of each level and mode leaves without a setup or a hold check, on the placed partitions and the synthesized top (`UNTIMED_STAGE=final`: on every level's final database; `make check-untimed-fault`: its planted fault) |
-| `make flat-timing` | every level's final netlist and SPEF in one timing session, func, shift and capture, SS and FF |
+| `make flat-timing` | every level's final netlist and SPEF timed together: setup at SS in func and shift, hold at FF in every mode and at SS in shift and capture (`make flat-timing-fault`, `make flat-timing-shift-fault`, `make flat-timing-capture-fault`: its planted faults) |
 | `make ir-partitions` | the top's static drop with each partition's current spread over its via landings |
 | `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlists, one SPEF at nominal RC and SDCs of every finished level, in build/handoff |
 | `make picture` | the top's layout pictures, runs/tbuf_final.png and runs/tbuf_final_small.png |
@@ -155,13 +206,14 @@ signoff/pending with its figure. Beyond those rows:
   partition's current spread over the via stacks that land on its pins. It
   reproduces sign-off's figure exactly when it keeps sign-off's attachment,
   and its planted faults (`make ir-partitions-fault`) fail it. Tried again
-  on r13c, r14a, r14b, r15, r17, r19, r20, r21, r22, r23 and r24 (both
-  tops) with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
+  on r13c, r14a, r14b, r15, r17, r19, r20, r21, r22, r23, r24 (both
+  tops) and r26 with signoff 1.6d: the same 5.05% / 4.67%. Without the partitions'
   own sign-off runs in the build folder (r13b), sign-off counts no power for
   them and reads 0.36%, which judges nothing.
 - The mutant bar (25 of 30 caught against 26) is open as a tool
   limitation at the top. Releases 1.0, 1.1 and 1.2 have the same draw and
-  the same survivors, none of them in the RTL that 1.1 and 1.2 changed. The one survivor over the bar, a lane's slot SRAM read enable
+  the same survivors, none of them in the RTL that 1.1 and 1.2 changed.
+  The one survivor over the bar, a lane's slot SRAM read enable
   stuck at 1, adds reads whose data nothing uses: simulated beside the
   unchanged design on the same inputs (the bench runs and 10 million random
   cycles with resets, a one-off comparison that is not kept), it changed no
@@ -222,9 +274,12 @@ signoff/pending with its figure. Beyond those rows:
   partitions' timing views give those pins no limit, and each partition
   times its inputs as driven by a BUFx2 at the pin. The top's slow ECO
   sessions bound it at 150 ps at SS (commit 754e2d1); the hold session
-  after them runs at FF and does not look at it. A timing session of r23's
-  final top at SS (outside the repository, not part of any check) read no
-  partition input pin over 150 ps and 28 over 120 ps. The repeater step
+  after them runs at FF and the leaf-skew stage swaps only clock cells, and
+  neither looks at it. A timing session of r26's final top at SS (outside
+  the repository, not part of any check) read two partition input pins
+  over 150 ps, the worst `u_bank0/rsv_addr[6]` at 150.4 ps, and 30 over
+  120 ps (28 in r23, none over 150 ps). Flat timing, which times the
+  partitions' netlists with those slews, passes. The repeater step
   places each repeater halfway in a straight line between driver and
   loads, not along the route, so a net that runs along the strip and up a
   channel took two sessions to come under the bound
@@ -235,17 +290,16 @@ signoff/pending with its figure. Beyond those rows:
   synchronizer cells on the falling edge of the reset only, so its bench
   asserts the resets with an edge at time 0.
 - Hand-off views (`make handoff`) are built from the final databases of
-  r24, the release run of 1.1, with the ECO's top; the views are not
-  committed. The integration notes (doc/integration.rst) give r24's
-  figures. build/handoff holds one top at a time: clear build/handoff/tbuf
-  before you switch `HANDOFF_TOP_DIR`, since its views are newer than
-  either database. The one SPEF of each level is named for nominal RC
-  (`_rcnom`) because the platform's extraction rules are a single set that
-  names no corner; that the set is nominal is an inference. The top's FF
-  session of the hand-off Liberty reports a hold WNS of -1.0 ps where
-  sign-off reads +3.6 ps (+4.3 ps in 1.0), and `write_timing_model` writes
-  the two `axi_clk` arcs of the top in no fixed order; neither was looked
-  into further.
+  r26, the release run of 1.2; the views are not committed. The
+  integration notes (doc/integration.rst) give r26's figures.
+  build/handoff holds one top at a time: clear build/handoff/tbuf before
+  you switch `HANDOFF_TOP_DIR`, since its views are newer than either
+  database. The one SPEF of each level is named for nominal RC (`_rcnom`)
+  because the platform's extraction rules are a single set that names no
+  corner; that the set is nominal is an inference. The top's FF session of
+  the hand-off Liberty reports a hold WNS of +2.3 ps where sign-off reads
+  +4.4 ps at FF (r26), and `write_timing_model` writes the two `axi_clk`
+  arcs of the top in no fixed order; neither was looked into further.
 - The bench: sign-off takes at most twelve bench runs, so the PX_PENDING
   sequence (held `px_ready`, partial release, resets in mid drain, sweeps
   of the read against beat 255 and into RESOLVE) runs at the end of the
@@ -266,6 +320,14 @@ signoff/pending with its figure. Beyond those rows:
   allows: both resets asserted again within that cycle can change the
   divider's input near an edge, while both domains are in reset, and the
   next release restarts the divider again. The RTL was left as it is there.
+- The scan enable's own path is timed in no mode: every SDC holds the
+  scan flops' SE pins constant (at 1 on the pins in shift, at 0 through the
+  `scan_en` port in func and capture), so the wire from `scan_en` to the SE
+  pins has no setup or hold check. `make check-untimed` reports those pins
+  as held by the SDC and passes them; it judges every other register data
+  pin (D and SI of every flop, the SRAM inputs) and fails on one left
+  untimed. It reads one corner (SS), and a pin counts as timed when it has
+  any checked path.
 - An AXI reset that overtakes a write's handshake edge can leave the write
   taken inside while the port shows no handshake, until the synchronous
   reset clears the register two edges later; a tile dispatched then copies
@@ -276,25 +338,38 @@ signoff/pending with its figure. Beyond those rows:
   leaves the reset chain unknown until the bench's unknown `scan_en` goes
   low in cycle 8, since the scan flops then select an unknown input; the
   top is reset by cycle 13, where checking starts. Its planted fault finds
-  the driver of `u_egress.out_valid_q_reg`'s D input by the 1.0 netlist's
-  structure.
+  the driver of `u_egress.out_valid_q_reg`'s D input by the netlist's
+  structure (pin B of `_15416_` in r26's top), and was caught on r26.
+- The slow ECO sessions split clock leaves after the tap-balance stage has
+  bounded the early ones, and a split leaf comes earlier: in r26 two
+  ingress leaves came 101.5 ps before the latest `clk` register at SS. The
+  leaf-skew stage (flow/tbuf/leaf_skew.tcl) after the last ECO session
+  holds such leaves back by threshold voltage, 3 ps inside the limit, and
+  times every mode at SS and FF; it places and routes nothing, so where
+  every cell of a leaf's chain is already RVT it cannot close the gap, and
+  the stage's report and flat timing then show the miss.
 - The route and ECO stage summaries before commit 7db1bd5 timed the
   placement or global-route estimate, not the extracted parasitics; figures
   of earlier runs quoted from those summaries are estimates.
 
-CI (`.ci/run`, 6 to 13 minutes on 8 threads; 495 s in a clean clone with an empty HOME at commit bf5bf45, 957 s at commit 6cd6c3c at the lowest priority beside a flow run, 521 s at commit 78e91c7, 774 s at commit 98a98d0 beside the release-bar runs and a trial, 452 s at commit d9d35db beside the top's release bars, 406 s at commit e98aad6, 715 s at commit f346658 at a lower priority beside run r24, 547 s at commit 6ad4db3 beside the ECO's release bars) runs sign-off's lock, design
-and bench checks at every level, mutants and coverage at the top of release
-1.0 and on the ECO's patched sources, the release 1.1 bench and its two
-planted faults of the new bit, the
-four-state simulation and its planted fault, the SRAM read count's planted
-fault, the flow through placement of
-both partitions and synthesis of the top, `signoff run --early` at every
-level, the floorplan check on both placed partitions, and the planted faults
-of the floorplan check and of the placement stage's constraint check.
-`make signoff` runs outside CI. The planted faults of the scan shift
-simulation, the final layout check and flat timing (`make scan-sim-fault`,
-`check-final-fault`, `flat-timing-fault`, `flat-timing-capture-fault`) each
-failed their check when they were written, and run outside CI too, as do
-those of the gate-level four-state simulation (`make xsim-gates-fault`)
-and of the ECO's timing check (`make eco-check-fault`, part of
-`make eco-checks`).
+CI (`.ci/run`, about 20 minutes on 8 threads: 1,100 s for commit dfb6463 in
+a clean clone with an empty HOME, 1,136 s at commit 50f1336 in a clean
+clone with an empty HOME at a lower priority beside r26's release bars) runs sign-off's lock, design and bench checks at
+every level, mutants and coverage at the top, the bench's two planted
+faults of PX_PENDING (`make sim-px-fault`), the four-state simulation and
+its planted fault, the SRAM read count's planted fault, the flow through
+placement of both partitions and synthesis of the top, `make reset-paths`
+on the synthesized top and its planted fault, `signoff run --early` at
+every level, the floorplan check on both placed partitions, `make
+check-untimed` on the placed partitions and the synthesized top, and the
+planted faults of the floorplan check, of check-untimed and of the
+placement stage's constraint check. `make signoff` runs outside CI, and
+with it check_final and its planted fault of the top's ECO hold buffers,
+flat timing and its planted shift setup miss, `make reset-paths` on the
+routed top and `make check-untimed` on every level's final database. The
+planted faults of the scan shift simulation, of check_final's hold-buffer
+share and of flat timing in func and capture (`make scan-sim-fault`,
+`check-final-fault`, `flat-timing-fault`, `flat-timing-capture-fault`)
+each failed their check when they were written and run outside CI, as
+does that of the gate-level four-state simulation (`make
+xsim-gates-fault`).
